@@ -1,0 +1,132 @@
+{
+  "top": "kunzum_stm",
+  "files": [
+    "rtl/stm_pkg.sv",
+    "rtl/stm_sync.sv",
+    "rtl/stm_reset_sync.sv",
+    "rtl/stm_clock_gate.sv",
+    "rtl/stm_axi_slave.sv",
+    "rtl/stm_cdc_fifo.sv",
+    "rtl/stm_decoder.sv",
+    "rtl/stm_tagger.sv",
+    "rtl/stm_packer.sv",
+    "rtl/stm_port.sv",
+    "rtl/stm_clock_mux.sv",
+    "rtl/stm_clock_div2.sv",
+    "rtl/stm_sram_128x64.sv",
+    "rtl/stm_sram_bank.sv",
+    "rtl/stm_fifo_ctrl.sv",
+    "rtl/stm_arbiter.sv",
+    "rtl/stm_header.sv",
+    "rtl/stm_stream_packer.sv",
+    "rtl/stm_atb_master.sv",
+    "rtl/stm_trigger.sv",
+    "rtl/stm_apb_regs.sv",
+    "rtl/kunzum_stm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_fab",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "clk_clus0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_clus1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_clus2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_clus3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "fab_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "clus_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "clus_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "clus_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "clus_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kunzum_stm_tb",
+    "files": [
+      "tb/stm_ref_pkg.sv",
+      "tb/kunzum_stm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/stm_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "stm_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kunzum_stm/config.mk",
+    "sdc": [
+      "constraints/kunzum_stm.func.sdc",
+      "constraints/kunzum_stm.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_atb_writes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

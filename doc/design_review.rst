@@ -1,0 +1,164 @@
+Kunzum-STM design review
+========================
+
+The plan was reviewed against the requirements before the design work, and a
+second set of cases was read against the plan later. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. High severity means that the design would not work or
+could not meet a requirement. Test runs are named by the testbench's
+``+test=`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a resync, a timestamped 64-bit write with a channel change needs
+       6 + 17 + 11 = 34 nibbles, and a word holds 30.
+     - high
+     - A data or flag packet with its timestamp (at most 29 nibbles) never
+       straddles words, and a C16 may end a word.
+     - ``+test=overflow``
+   * - R2
+     - A write encoded without a channel header sits in the open word when the
+       drop report arrives, and the word is then flagged as resync, so the
+       reader puts the write on the old channel.
+     - high
+     - On a drop report the open word is sent unflagged (the top discards it),
+       and the resync packet starts a new word.
+     - ``+test=overflow``
+   * - R3
+     - A word in flight reaches a still-full FIFO and is reported again, so a
+       second resync and a second marker appear with nothing lost.
+     - medium
+     - The top reports once on entering the dropping state, and again only for
+       a discarded resync word. A resync word for a master that is not
+       dropping is stored as an ordinary word.
+     - ``+test=overflow``
+   * - R4
+     - A master overflows and never writes again, so no resync word comes and
+       the loss is never marked.
+     - medium
+     - A marker-pending bit for each master. The marker goes out ahead of the
+       next stored word, or alone once the stored words have been sent.
+     - ``+test=overflow``
+   * - R5
+     - With every word holding one write, one read per cycle and the resync
+       overheads, delivery falls to 760 to 890 writes per 1,000 cycles.
+     - high
+     - One open word for each master, sent at once only while the master's
+       FIFO holds fewer than two words, so words fill under load. A dropped
+       master is readmitted only when half its FIFO is free.
+     - ``+test=workload``
+   * - R6
+     - A fill-until-full rule and the clk_atb phase give 17 to 29 cycles
+       against the 16-cycle limit.
+     - high
+     - With no contention a word is sent in the cycle after its packet, and the
+       budget counts the clk_atb phase as 1 to 2 cycles (15 at worst).
+     - ``+test=latency``
+   * - R7
+     - With the partitions flush to the west edge, every AXI net runs 232 um
+       out to the top's buffers and back.
+     - high
+     - A strip of top rows 5 um wide along the west edge for the port buffers,
+       the scan muxes and the port-path hold buffers.
+     - top placement run
+   * - R8
+     - Four unrotated macros in a row face each other's backs, and about 356
+       nets cross the westmost macro on M6.
+     - medium
+     - Back-to-back mirrored pairs with every pin edge on a 5 um channel, and
+       buses between the macro groups.
+     - top global route run
+   * - R9
+     - A divider balanced as a clk_fab sink puts clk_atb over its 420 ps limit,
+       and an unbalanced one makes the clk_fab to clk_atb handoff a hold
+       problem.
+     - medium
+     - The divider's clock pin is an early tap with its own target, and the
+       clk_atb sinks are placed within 50 ps of the mean clk_fab arrival.
+     - clock tree run (not built yet)
+   * - R10
+     - After one reset alone the configuration copy and the registers disagree,
+       and an APB write during the fabric reset completes with no effect.
+     - medium
+     - After either reset the clk_fab side reloads the whole image before it
+       enables any master, and configuration writes during the fabric reset
+       end with PSLVERR.
+     - ``+test=resets``, ``+test=apb``
+   * - R11
+     - The divider stays unknown in four-state simulation, or clk_atb stops
+       during reset and its flops never see a reset edge.
+     - medium
+     - The divider is cleared from the clk_fab reset path, and clk_atb has its
+       own synchronizer released two clk_atb edges after the divider restarts.
+     - ``+test=resets`` (the four-state run is not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A write in a partition's crossing FIFO or pipeline is older than the
+       flush request, but the top sees nothing stored and acknowledges the
+       flush before the write's beat.
+     - high
+     - Flush request and done ports on each partition. The partition answers
+       once every write recorded at the request has left in words, and the top
+       then drains to its recorded pointers before raising
+       ``atb_afready``.
+     - ``+test=flush``
+   * - S2
+     - The asynchronous assertion of the clk_fab reset clears the divider at
+       once and sends a runt pulse on ``atb_clk`` to a running sink.
+     - high
+     - Both edges of the divider's clear are synchronous to clk_fab, so the
+       last high phase is a whole clk_fab period.
+     - ``+test=resets``
+   * - S3
+     - clk_atb stops during the reset with ``atb_valid`` at its old or random
+       value, and the sink takes a beat on the first edge afterwards.
+     - high
+     - ``atb_valid`` and ``atb_afready`` are forced low at the ports from the
+       time ``atb_clk`` stops until the clk_atb logic has been cleared.
+     - ``+test=resets``
+   * - S4
+     - After a fabric reset in mid-packet the reader takes the next master
+       header as the rest of the lost packet and loses its place.
+     - high
+     - ASYNC (21 F nibbles and a 0, a run that no packet sequence contains) is
+       sent first after every fabric reset and clears the reader's state.
+     - ``+test=align``
+   * - S5
+     - Writes accepted just after a fabric reset reach the decoder before the
+       configuration is loaded and are discarded without a marker.
+     - medium
+     - No partition takes a write out of its crossing FIFO until the image is
+       loaded, so early writes wait and then hold the AXI port.
+     - ``+test=resets``
+   * - S6
+     - A trigger register clocked at the 420 ps arrival target has 19 ps for
+       its output path.
+     - none
+     - Port budgets count from the mean clk_fab arrival at the registers, so
+       the insertion does not subtract from the 439 ps left by the 470 ps
+       output delay. The clock tree must keep the trigger output registers
+       near the mean arrival.
+     - top placement run (trigger path slack), clock tree run (not built yet)

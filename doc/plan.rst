@@ -1,0 +1,445 @@
+Kunzum-STM implementation plan
+==============================
+
+Kunzum-STM is the system trace macrocell of a 64-core SoC. Cores write 32-bit
+or 64-bit stimulus data to channel addresses on four AXI4 ports, and the block
+sends every write as a packet on one 128-bit ATB master. It is built in ASAP7
+at 1,066.7 MHz as two hardened levels: the port partition ``stm_port``, placed
+four times as ``u_port0`` to ``u_port3`` from north to south, and the top
+``kunzum_stm``, which holds the partitions, 16 SRAM macros and the shared
+logic. What the block does at its ports is specified in the Kunzum-STM
+interface document. This document gives the structure, the clocking, the
+floorplan and the budgets that the implementation is held to.
+
+Data flow
+---------
+
+A write beat enters the partition on its cluster clock, crosses into clk_fab
+through an 8-entry FIFO, is decoded and tagged with the timestamp, and is
+packed into the open word of its master. Each 128-bit word goes to the top,
+where it is stored in the master's 16-word FIFO in SRAM. The top reads the
+FIFOs round robin, puts a master header or an overflow marker in front of a
+word where needed, and compacts the nibbles into ATB beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - ``stm_axi_slave``
+     - partition
+     - clk_clus
+     - AXI4 write slave, beat addresses, error checks, responses
+   * - ``stm_cdc_fifo``
+     - partition
+     - clk_clus to clk_fab
+     - 8-entry crossing FIFO with Gray pointers
+   * - ``stm_decoder``
+     - partition
+     - clk_fab
+     - master, channel and type decode, enables, trigger match
+   * - ``stm_tagger``
+     - partition
+     - clk_fab
+     - timestamp sample
+   * - ``stm_packer``
+     - partition
+     - clk_fab
+     - packet encoder, per-master open words, drop handling, flush
+   * - ``stm_fifo_ctrl``
+     - top, one per partition
+     - clk_fab
+     - FIFO pointers, dropping state, markers, drop reports
+   * - ``stm_sram_bank``
+     - top, eight
+     - clk_fab
+     - two 128x64 macros, 128 words of 128 bits
+   * - ``stm_arbiter``
+     - top
+     - clk_fab
+     - round robin over 64 masters, one read per cycle
+   * - ``stm_header``
+     - top
+     - clk_fab
+     - M8 and OVF insertion
+   * - ``stm_stream_packer``
+     - top
+     - clk_fab
+     - ASYNC, words to 32-nibble beats
+   * - ``stm_atb_master``
+     - top
+     - clk_atb
+     - ATB handshake, beat buffer, flush
+   * - ``stm_trigger``
+     - top
+     - clk_fab
+     - trigger outputs
+   * - ``stm_apb_regs``
+     - top
+     - clk_apb to clk_fab
+     - registers and the configuration image crossing
+
+Cells stand behind wrappers: ``stm_sync`` (two-flop synchronizer),
+``stm_reset_sync``, ``stm_clock_gate`` (ICGx1 with test enable on
+``scan_en``), ``stm_clock_mux`` (scan clock select), ``stm_clock_div2``
+(clk_atb divider) and ``stm_sram_128x64`` (one fakeregfile_128x64).
+
+Sizing
+------
+
+The sizing parameter is ``MASTERS``, the masters of one partition, fixed at
+16 in the package ``stm_pkg``. With 16 masters the block has exactly the 64
+masters of the SoC, and each master gets 16 of its partition's 256 FIFO words.
+The count from the first synthesis is recorded in the run records and in the
+README.
+
+.. list-table:: Area estimates (ASAP7: 0.36 um2 a scan flop, 0.09 um2 an average logic cell)
+   :header-rows: 1
+
+   * - Object
+     - Estimate
+     - Shape
+   * - ``stm_port``
+     - 24,000 cells, 3,900 um2 after scan and repair
+     - 116 x 58 um at 58% (6,700 um2)
+   * - ``kunzum_stm`` own logic
+     - 16,000 cells, 2,900 um2
+     -
+   * - SRAM macros
+     - 16 x 8.36 x 33.6 um, 4,490 um2
+     -
+   * - Top region
+     - (2,900 + 4,490) / 0.52 = 14,200 um2
+     -
+   * - West strip
+     - 5 um x 232 um = 1,160 um2
+     -
+   * - Die
+     - 4 x 6,700 + 14,200 + 1,160 = 42,200 um2
+     - 168 x 252 um, about 2:3
+
+The four partitions stacked along the west edge take 232 um of the 252 um
+height. The remaining 20 um are top rows at the north and south ends.
+
+Floorplan
+---------
+
+The partitions stand in a column along the west edge, ``u_port0`` at the
+north, behind a strip of top rows 5 um wide along the die's west edge. The
+strip holds the AXI port buffers, the four clk_clus scan muxes and the hold
+buffers of the port paths, so each AXI net is a short wire from its port to the
+partition's west pin at the same height. Inside the partition the clk_clus
+logic is at the west and the packer at the east, and every clk_fab pin is on
+the east edge.
+
+East of the partitions a column of top logic holds each partition's FIFO
+control at the partition's height, with the arbiter, header insertion and
+stream packer at mid height. The SRAM banks stand east of that column, each
+partition's four macros at its height. Every signal pin of fakeregfile_128x64
+is on its west edge on M4, and the macro blocks M1 to M4, so the macros are
+placed in back-to-back pairs with one of each pair mirrored. Every pin edge
+then faces a channel of cells about 5 um wide that opens onto the logic
+column. Buses to the east edge pass between the partitions' macro groups, not
+over the macros, because M6 above a row of macros has too few free tracks. The
+ATB master and the trigger registers are placed near the east edge, and the
+APB registers and the timestamp register near the north edge. A plain channel
+between macros is no wider than 10 um.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Partition
+   * - West
+     - ``axi{k}_*``, ``clk_clus{k}``, ``clus_rst_n{k}``, at partition k's height
+     - ``axi_*``, ``clk_clus``, ``clus_rst_n``
+   * - North
+     - APB, ``clk_apb``, ``apb_rst_n``, ``ts_value``, ``clk_fab``, ``fab_rst_n``
+     -
+   * - East
+     - ATB, ``atb_clk``, ``trig_out``
+     - every clk_fab pin, scan
+   * - South
+     - scan
+     -
+
+Partitions route on M1 to M5 and have their supply pins on M5. The top routes
+signals on M1 to M7 and carries its power mesh up to M9. It joins the
+partitions from M6 and the macros' M4 supply pins from M5.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - clk_fab
+     - port ``clk_fab``, through ``u_fab_mux``
+     - 0.9375 ns
+     - reference
+   * - clk_clus0 to clk_clus3
+     - ports ``clk_clus{k}``, through ``u_clus_mux{k}`` to the partition pin
+       ``clk_clus``
+     - 1.0 ns
+     - asynchronous to all
+   * - clk_atb
+     - ``u_atb_div/u_out/Y``, clk_fab divided by 2
+     - 1.875 ns
+     - synchronous to clk_fab, rising edges aligned
+   * - atb_clk
+     - output port, forwarded clk_atb
+     - 1.875 ns
+     - generated from clk_atb
+   * - clk_apb
+     - port ``clk_apb``, through ``u_apb_mux``
+     - 5.0 ns
+     - asynchronous to all
+   * - scan_clk
+     - port ``scan_clk``
+     - 10 ns
+     - shift mode only
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. Timing
+uses 5% derates, early and late, on cells and nets, and 10% on the SRAM
+macros, whose Liberty view is typical only. Figures that depend on that view
+are estimates.
+
+There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1, and the ``stm_clock_mux`` cells put scan_clk on the
+clk_fab root, on each partition's clk_clus pin, on the clk_apb root and in
+place of the divider's output. Each partition then sees scan_clk on both clock
+pins with different insertion, so its shift constraints define one clock on
+both pins. A scan chain changes clock tree only through a lockup latch
+(DLLx1), and chains are stitched between levels only through a lockup latch.
+
+The divider's register is cleared on a clk_fab edge by a register that follows
+the clk_fab reset synchronizer, so both edges of its reset are synchronous to
+clk_fab. clk_atb therefore stops low after a whole high phase when
+``fab_rst_n`` is asserted, and never shows a runt pulse to the ATB sink.
+
+Resets
+------
+
+Every flop outside ``stm_reset_sync`` and ``stm_clock_div2`` has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. Each reset input is synchronized by ``stm_reset_sync`` on the clock of
+each domain that it resets, and ``scan_mode`` bypasses the synchronizer. The
+synchronizers' own flops assert asynchronously and stay out of the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized as
+     - Resets
+   * - ``fab_rst_n``
+     - ``u_fab_reset_sync`` on clk_fab, then a register stage at the top that
+       drives every clk_fab reset and the partitions' ``fab_rst_n`` pins
+     - clk_fab logic at both levels, the divider, the configuration copy
+   * - same
+     - ``u_atb_reset_sync`` on clk_atb, released two clk_atb edges after the
+       divider restarts
+     - clk_atb logic
+   * - ``clus_rst_n{k}`` and ``fab_rst_n``
+     - in the partition, on clk_clus
+     - the crossing FIFO's write side, and the AXI ready signals
+   * - ``clus_rst_n{k}``
+     - in the partition, on clk_clus
+     - the AXI protocol state
+   * - ``clus_rst_n{k}`` and ``fab_rst_n``
+     - in the partition, on clk_fab
+     - the crossing FIFO's read side
+   * - ``apb_rst_n``
+     - ``u_apb_reset_sync`` on clk_apb
+     - the APB registers
+
+The minimum lengths in the interface document cover these handshakes. A
+fabric reset of 16 clk_fab cycles clears the two synchronizer stages, the top's
+reset register stage and the partition's local reset register, and stops the
+divider within 3 cycles. A cluster reset must hold both sides of the crossing
+FIFO in reset while the write pointer returns to zero, which takes two clk_clus
+edges and two clk_fab edges, so 4 cycles of each clock leave a margin of two.
+An APB reset of 4 clk_apb cycles clears the synchronizer and the registers'
+synchronous reset.
+
+While ``atb_clk`` is stopped, a clk_fab register forces ``atb_valid`` and
+``atb_afready`` low at the ports. It clears once the divider has stopped and
+sets once the clk_atb logic has been cleared, so the sink never takes a stale
+beat on the first ``atb_clk`` edge after the reset.
+
+Configuration
+-------------
+
+The APB registers live on clk_apb, and the clk_fab side holds a copy of the
+whole image. The image crosses by a request and acknowledge toggle through
+``stm_sync``, with the image held stable while the request is in flight. After
+a fabric reset the clk_fab copy is cleared and ``cfg_loaded`` is 0 until the
+clk_fab side has asked for and received the image. Until then no partition
+takes a write out of its crossing FIFO, so writes accepted in the first cycles
+after a reset wait and then hold the AXI port, and none is discarded for a
+master that the registers show as enabled. After an APB reset the APB side
+sends its reset image, which disables tracing.
+
+Packer policy
+-------------
+
+Each partition keeps one open word for each of its 16 masters. A new packet is
+appended when it fits. The open word is sent when the next packet does not
+fit, at once while the master's FIFO at the top holds fewer than two words
+(``fifo_busy``), during a flush, and on a drop report. Masters whose open word
+is not empty and whose FIFO has drained are sent in the cycles when the
+partition's output is free. With no contention each write therefore leaves in
+the cycle after its packet, and under load the words fill up, so that the top
+reads words with up to three 32-bit writes.
+
+Latency
+-------
+
+Latency is counted in clk_fab cycles from the edge at which a write leaves its
+crossing FIFO, with no contention. A stage added later must come out of the
+spare cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Cycles
+     - Limit
+   * - Trigger
+     - decode and match, partition output register, top trigger register,
+       output register
+     - 4
+     - 6
+   * - First ATB beat
+     - decode, tag, pack, partition output, SRAM write, arbitration 2, SRAM
+       read 2, header, stream packer 1 to 2, beat buffer, clk_atb edge 1 to 2
+     - 13 to 15
+     - 16
+
+The clk_atb edge costs two clk_fab cycles when the beat buffer is written on a
+clk_fab edge that is also a clk_atb edge.
+
+ATB bandwidth
+-------------
+
+ATB carries 128 bits per clk_atb cycle, which is 16 nibbles per clk_fab cycle.
+A 32-bit write on a master's fixed channel is a D32 of 9 nibbles. Under load a
+word holds three of them (27 nibbles), and with the M8 that the top puts in
+front of it, 30 nibbles carry 3 writes. The stream can therefore deliver at
+most 16 x 3 / 30 = 1.6 writes per clk_fab cycle, or 1,600 per 1,000 cycles.
+
+When a master overflows, its readmission costs one resync word, which carries
+an OVF (3 nibbles) and a C16 (6 nibbles) more than an ordinary word. A master
+is readmitted only when half of its FIFO is free, so at least 8 full words
+(24 writes) pass between two resync words of one master. The overhead is then
+at most 9 nibbles in 24 x 10 = 240, and the delivered rate stays above 1,540
+writes per 1,000 cycles. The requirement is 1,000. Two ports that each offer
+one write per clk_clus cycle offer 1.875 writes per clk_fab cycle, which is
+more than the stream can carry, so the sustained workload overflows as
+intended.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. The partition's budgets are
+derived from them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Top budget
+     - Partition budget
+     - Derivation
+   * - AXI ports (clk_clus)
+     - 450 ps in and out
+     - see the partition constraints
+     - top budget plus the west strip's buffer and wire
+   * - clk_fab pins
+     - none (inside the block)
+     - see the partition constraints
+     - both ends registered, the period split between the levels
+   * - ``trig_out`` (clk_fab)
+     - 470 ps out
+     -
+     - from the trigger output register
+   * - ``ts_value`` (clk_fab)
+     - 375 ps in
+     -
+     - into the timestamp register at the north edge
+   * - ATB (atb_clk)
+     - 750 ps out, 900 ps in
+     -
+     - from and to clk_atb registers near the east edge
+   * - APB (clk_apb)
+     - 2.5 ns in, 2.2 ns out
+     -
+     - to and from clk_apb registers near the north edge
+
+Port budgets count from the mean clock arrival at the registers, as the
+constraints set them. The insertion delay of the tree therefore does not
+subtract from them. The trigger output path has 937.5 - 470 - 28 = 439 ps for
+the register's clock-to-output, the output buffer, the wire and the
+difference between the register's clock arrival and the mean.
+
+Clock trees and hold
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion limit
+     - Skew limit
+     - Measured from
+   * - clk_fab
+     - 595 ps
+     - 100 ps
+     - top port ``clk_fab`` to every clk_fab flop and SRAM clock pin at both
+       levels
+   * - clk_atb
+     - 420 ps
+     - 80 ps
+     - top port ``clk_fab``, through the divider
+   * - clk_clus
+     - 350 ps
+     - 80 ps
+     - partition pin ``clk_clus``
+   * - clk_apb
+     - 350 ps
+     - 80 ps
+     - top port ``clk_apb``
+
+The divider's clock pin is an early tap of clk_fab, outside clk_fab's
+balanced sinks, with its own arrival target. The clk_atb sinks are placed
+within 50 ps of the mean arrival of the top's clk_fab sinks, which sets the
+hold buffers on the clk_fab to clk_atb paths. The SRAM clock pins hang on the
+register tree. Hold buffers stay under 8% of standard-cell area in the
+partition and under 10% at the top, in both modes and at both corners.
+
+The clock trees are not built yet. The insertion, skew and hold-buffer figures
+come with the first routed run.
+
+IR drop
+-------
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+because their drops add: 1% for the partition and 2% for the top. Each SRAM
+macro is taken as 2 mW.
+
+Verification
+------------
+
+The testbench drives and watches only the top's ports. It is written from the
+interface document, and its reference model (``tb/stm_ref_pkg.sv``) reads the
+ATB stream as a debugger does and compares each master's writes with what was
+sent. The partition is verified where it stands, as ``dut.u_port0`` and its
+three copies, by the top's testbench.
