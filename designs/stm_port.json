@@ -9,6 +9,8 @@
     "rtl/stm_cdc_fifo.sv",
     "rtl/stm_decoder.sv",
     "rtl/stm_tagger.sv",
+    "rtl/stm_packer_encoder.sv",
+    "rtl/stm_packer_words.sv",
     "rtl/stm_packer.sv",
     "rtl/stm_port.sv"
   ],
