@@ -106,7 +106,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=directed",
+      "+test=latency",
+      "+test=workload",
+      "+test=overflow",
+      "+test=flush",
+      "+test=trigger",
+      "+test=apb",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=reset_align",
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

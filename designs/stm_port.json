@@ -62,7 +62,18 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=smoke"
+      "+test=directed",
+      "+test=latency",
+      "+test=workload",
+      "+test=overflow",
+      "+test=flush",
+      "+test=trigger",
+      "+test=apb",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=reset_align",
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -236,7 +236,8 @@ The slave accepts one beat in each clk_clus cycle while its crossing FIFO has
 room. It can take the address of the next burst while the data of the current
 one flows, and it holds up to four responses for ``bready``. ``wvalid`` may
 come before ``awvalid``. Both ``awready`` and ``wready`` may fall in any cycle,
-and are low while the port's cluster reset or the fabric reset is asserted.
+and are low while the port's cluster reset is asserted and during a fabric
+reset (see `Resets`_).
 
 A beat enters the port's 8-entry crossing FIFO on the clk_clus edge of its W
 handshake. It leaves the FIFO on the third clk_fab rising edge after that
@@ -422,8 +423,10 @@ ATB
 
 A beat holds 32 nibbles, and packets run on from one beat to the next. The top
 sends a full beat whenever it has 32 nibbles of trace. When it holds fewer and
-no further word is on its way, it sends them as a shorter beat, with one NULL
-nibble added where the count is odd, so that trace never waits for more trace.
+the ATB would otherwise stay idle at the next ``atb_clk`` edge, it sends them
+as a shorter beat, with one NULL nibble added where the count is odd, so that
+trace never waits for more trace. Under load the ATB is busy and the beats are
+full. A shorter beat always ends at a packet boundary.
 ``atb_id`` is TRACEID in every beat. The master follows the AMBA ATB rules:
 ``atb_valid`` stays high and the beat stays unchanged until ``atb_ready``.
 
@@ -577,8 +580,11 @@ clock of each domain that it resets.
 A reset of one domain alone does the following to traffic in flight:
 
 - ``fab_rst_n``: trace held in the block is lost, with no marker, and the
-  stream starts again with ASYNC. Each AXI port holds ``awready`` and
-  ``wready`` low during the reset and discards the beats in its crossing FIFO.
+  stream starts again with ASYNC. The reset reaches each AXI port's logic
+  through the clk_fab reset register stage, so each port holds ``awready`` and
+  ``wready`` low from at most 3 clk_fab cycles after ``fab_rst_n`` falls until
+  the reset ends, and discards the beats in its crossing FIFO, including any
+  taken in those first cycles.
   Its bursts continue after the reset, and their responses are sent as usual.
   ``atb_clk`` stops low within 3 clk_fab cycles of the assertion, after a full
   high phase, and restarts after the reset. ``atb_valid`` and ``atb_afready``

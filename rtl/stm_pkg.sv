@@ -42,4 +42,30 @@ package stm_pkg;
   // ASYNC is 21 nibbles of F followed by one 0
   localparam int ASYNC_NIBBLES = 22;
 
+  // Partition
+  localparam int CDC_DEPTH = 8;
+  localparam int RESP_DEPTH = 4;
+  localparam int ENTRY_BITS = 87;
+  localparam int ENTRY_CHANNEL_LSB = 4;
+  localparam int ENTRY_TYPE_LSB = 20;
+  localparam int ENTRY_DATA_LSB = 22;
+  localparam int ENTRY_SIZE_BIT = 86;
+  localparam int TS_NIBBLES = 10;
+  localparam int C16_NIBBLES = 6;
+  localparam int PACKET_NIBBLES = 35;
+
+  // Top
+  localparam int BANKS = 2 * PORTS;
+  localparam int BANK_MASTERS = MASTERS / 2;
+  localparam int FIFO_POINTER_BITS = 4;
+  localparam int FIFO_COUNT_BITS = FIFO_POINTER_BITS + 1;
+  localparam int RESYNC_FREE = FIFO_DEPTH / 2;
+  localparam int ALL_MASTER_BITS = 6;
+  localparam int WORD_OVF_BIT = 126;
+  localparam int HEADER_NIBBLES = 6;
+  localparam int CHUNK_NIBBLES = HEADER_NIBBLES + WORD_NIBBLES;
+  localparam int PACK_QUEUE = 4;
+  localparam logic [6:0] TRACEID_RESET = 7'h01;
+  localparam logic [31:0] BLOCK_ID = 32'h53544D01;
+
 endpackage

@@ -174,7 +174,6 @@ package stm_ref_pkg;
     int burst;
     bit bad;
     int beats;
-    longint t_aw;
 
     function new();
       port = 0;
@@ -185,7 +184,6 @@ package stm_ref_pkg;
       burst = 0;
       bad = 0;
       beats = 0;
-      t_aw = 0;
     endfunction
   endclass
 
@@ -260,7 +258,6 @@ package stm_ref_pkg;
     bit apb_low;
     longint apb_assert_ps;
     longint apb_release_ps;
-    longint clus_assert_ps[PORTS];
 
     // AXI slaves
     stm_burst aw_q[PORTS][$];
@@ -288,6 +285,7 @@ package stm_ref_pkg;
     longint ovf_accept[MASTERS];
     longint unsigned last_ts[MASTERS];
     bit last_ts_ok[MASTERS];
+    bit broken[MASTERS];
 
     // Stream reader
     byte unsigned nib[$];
@@ -354,7 +352,6 @@ package stm_ref_pkg;
       apb_release_ps = -1;
       slverr_count = 0;
       for (int k = 0; k < PORTS; k++) begin
-        clus_assert_ps[k] = -1;
         b_wait[k] = 0;
         b_held[k] = 0;
         beats_taken[k] = 0;
@@ -371,6 +368,7 @@ package stm_ref_pkg;
         last_ts[m] = 0;
         last_ts_ok[m] = 0;
         ovf_by_master[m] = 0;
+        broken[m] = 0;
       end
       nib_base = 0;
       nib_total = 0;
@@ -626,7 +624,6 @@ package stm_ref_pkg;
       b.len = int'(len);
       b.size = int'(size);
       b.burst = int'(burst);
-      b.t_aw = t;
       if (size != 2 && size != 3) b.bad = 1;
       if (burst == 3) b.bad = 1;
       if (burst == 2 && !(len == 1 || len == 3 || len == 7 || len == 15)) b.bad = 1;
@@ -744,7 +741,6 @@ package stm_ref_pkg;
       wq_t[k].delete();
       resp_q[k].delete();
       b_wait[k] = 0;
-      clus_assert_ps[k] = t;
       clus_low[k] = 1;
       foreach (entries[i]) begin
         if (entries[i].port == k && entries[i].state == PENDING && entries[i].t_w >= t - 40 * fab_ps())
@@ -1137,6 +1133,7 @@ package stm_ref_pkg;
       clear_reader();
       for (int m = 0; m < MASTERS; m++) begin
         ovf_pending[m] = 0;
+        broken[m] = 0;
         while (pend[m].size() > 0 && pend[m][0].epoch < asyncs) begin
           pend[m][0].state = RESET_LOST;
           void'(pend[m].pop_front());
@@ -1168,6 +1165,22 @@ package stm_ref_pkg;
       return e.wide == wide && e.data == data;
     endfunction
 
+    // Time of the first clk_fab edge that presented timestamp value
+    function real ts_time(longint unsigned value);
+      longint lo;
+      longint hi;
+      longint mid;
+      lo = 0;
+      hi = ts_at.size() - 1;
+      if (hi < 0 || value < ts_at[0] || value > ts_at[hi]) return -1.0;
+      while (lo < hi) begin
+        mid = (lo + hi) / 2;
+        if (ts_at[mid] < value) lo = mid + 1;
+        else hi = mid;
+      end
+      return real'(fab_edge_ps(lo)) / 1000.0;
+    endfunction
+
     function bit in_window(stm_entry e, longint unsigned value, longint launch);
       return value >= ts_of(fab_index(e.t_w) + 1) && value <= ts_of(fab_index(launch));
     endfunction
@@ -1191,10 +1204,11 @@ package stm_ref_pkg;
       delivered++;
       if (verbose)
         progress($sformatf("decoded master %0d at nibble %0d: %s 0x%0h on channel 0x%04h%s", m, at, type_name(ptype, wide),
-                           data, channel, has_ts ? $sformatf(", timestamp 0x%010h", value) : ""));
+                           data, channel, has_ts ? $sformatf(", timestamp 0x%010h of %0.3f ns", value, ts_time(value)) : ""));
       if (accept >= window_lo && accept < window_hi) window_count++;
       if (ptype == FLAG) got = $sformatf("FLAG_TS on channel 0x%04h", channel);
       else got = $sformatf("%s 0x%0h on channel 0x%04h", type_name(ptype, wide), data, channel);
+      if (has_ts) got = {got, $sformatf(" (timestamp of %0.3f ns)", ts_time(value))};
       if (has_ts) begin
         if (last_ts_ok[m] && value < last_ts[m])
           fail("timestamp", $sformatf("master %0d: timestamp 0x%010h below the one before, 0x%010h", m, value, last_ts[m]));
@@ -1202,6 +1216,7 @@ package stm_ref_pkg;
         last_ts_ok[m] = 1;
       end
 
+      if (broken[m]) return;
       e = null;
       skipped = 0;
       while (pend[m].size() > 0) begin
@@ -1241,11 +1256,15 @@ package stm_ref_pkg;
           void'(pend[m].pop_front());
           continue;
         end
-        fail("stream", $sformatf("master %0d: decoded %s at nibble %0d, expected %s", m, got, at, head.text()));
+        // Stop matching this master until the next ASYNC, so that one fault is reported once
+        fail("stream", $sformatf("master %0d: decoded %s at nibble %0d, expected %s written at %0.3f ns", m, got, at,
+                                 head.text(), real'(head.t_w) / 1000.0));
+        broken[m] = 1;
         return;
       end
       if (e == null) begin
         fail("stream", $sformatf("master %0d: decoded %s at nibble %0d with no write outstanding", m, got, at));
+        broken[m] = 1;
         return;
       end
       if (ovf_pending[m] > 0 && skipped < ovf_pending[m])
@@ -1292,6 +1311,7 @@ package stm_ref_pkg;
       decode(1);
       for (int m = 0; m < MASTERS; m++) begin
         gone = 0;
+        if (broken[m]) continue;
         while (pend[m].size() > 0) begin
           stm_entry e;
           e = pend[m].pop_front();
