@@ -1,0 +1,63 @@
+# stm_port flow settings
+
+# Design
+export PORT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PORT_FLOW_DIR := $(PORT_ROOT)/flow/stm_port
+COMMON_FLOW_DIR := $(PORT_ROOT)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = stm_port
+export DESIGN_NICKNAME = stm_port
+export VERILOG_FILES ?= $(addprefix $(PORT_ROOT)/,$(shell jq -r '.files[]' $(PORT_ROOT)/designs/stm_port.json))
+
+# The flow reads the functional constraints with scan_en free (PORT_FLOW),
+# so that shift paths are timed on the functional clocks and get hold
+# repair. SDC_FILE is gone after CTS, so FLOW_SDC keeps the path.
+export SDC_FILE = $(PORT_ROOT)/constraints/stm_port.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export PORT_FLOW = 1
+
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+export OR_SEED = 7
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
+export NUM_CORES = 4
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(PORT_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
+export PORT_UTILIZATION = 58
+export PORT_ASPECT = 2.0
+export PORT_GROWTH = 1.01
+export PORT_MARGIN = 1.08
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export POST_RESIZE_TCL = $(PORT_FLOW_DIR)/place_repair.tcl
+export PORT_PLACE_SETUP_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PORT_FLOW_DIR)/cts_repair.tcl
