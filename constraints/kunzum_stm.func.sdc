@@ -1,0 +1,132 @@
+# Kunzum-STM top, functional mode
+source /opt/signoff/sdc.tcl
+
+# Fabric clock
+create_clock -name clk_fab -period 937.5 [get_ports clk_fab]
+set_clock_uncertainty -setup 28.125 [get_clocks clk_fab]
+set_clock_uncertainty -hold 8 [get_clocks clk_fab]
+
+# ATB clock, divided from clk_fab and forwarded on atb_clk
+# The divided clock is defined on the buffer after the divider register, because the tree builder
+# stops on a generated clock at a register output.
+create_generated_clock -name clk_atb -source [get_pins u_fab_mux/u_cell/Y] -master_clock clk_fab \
+  -divide_by 2 [get_pins u_atb_div/u_out/Y]
+create_generated_clock -name atb_clk -source [get_pins u_atb_mux/u_cell/Y] -master_clock clk_atb \
+  -divide_by 1 [get_ports atb_clk]
+set_clock_uncertainty -setup 56.25 [get_clocks {clk_atb atb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_atb atb_clk}]
+
+# Cluster clocks
+foreach port {0 1 2 3} {
+  create_clock -name clk_clus$port -period 1000 [get_ports clk_clus$port]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk_clus*]
+set_clock_uncertainty -hold 8 [get_clocks clk_clus*]
+
+# APB clock
+create_clock -name clk_apb -period 5000 [get_ports clk_apb]
+set_clock_uncertainty -setup 150 [get_clocks clk_apb]
+set_clock_uncertainty -hold 8 [get_clocks clk_apb]
+
+# Functional mode
+# Scan is off in this mode, so the clock muxes pass the functional clocks.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Partition outputs tied low
+# The partition answers OKAY or SLVERR only and numbers 16 masters, so axi_bresp[0] and
+# pkt_master[4] are constant 0 in its RTL, and its views carry no arc for them.
+set_case_analysis 0 [get_pins {u_port*/axi_bresp[0] u_port*/pkt_master[4]}]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM macro has a typical view only, so it gets twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# AXI write slaves
+foreach port {0 1 2 3} {
+  set outside [at_mean_arrival clk_clus$port]
+  set inputs [get_ports -filter "direction == input" axi${port}_*]
+  set outputs [get_ports -filter "direction == output" axi${port}_*]
+  set_input_delay {*}$outside -max 450 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 450 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+# ATB master, timed against the forwarded clock
+set outside [at_mean_arrival atb_clk]
+set atb_inputs [get_ports {atb_ready atb_afvalid}]
+set atb_outputs [get_ports {atb_data[*] atb_bytes[*] atb_id[*] atb_valid atb_afready}]
+set_input_delay {*}$outside -max 900 $atb_inputs
+set_input_delay {*}$outside -min 0 $atb_inputs
+set_output_delay {*}$outside -max 750 $atb_outputs
+set_output_delay {*}$outside -min 0 $atb_outputs
+
+# Triggers and timestamp
+set outside [at_mean_arrival clk_fab]
+set_output_delay {*}$outside -max 470 [get_ports trig_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports trig_out[*]]
+set_input_delay {*}$outside -max 375 [get_ports ts_value[*]]
+set_input_delay {*}$outside -min 0 [get_ports ts_value[*]]
+
+# Scan ports, idle in this mode
+set_input_delay {*}$outside -max 300 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 300 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# APB slave
+set outside [at_mean_arrival clk_apb]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$outside -max 2500 $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set_output_delay {*}$outside -max 2200 $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs
+
+# Resets
+# Every reset input is asynchronous and enters a reset synchronizer (the cluster resets the one in
+# their partition), so each gets a bound of one period of its domain and no hold check.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports fab_rst_n]
+set_false_path -hold -from [get_ports fab_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+foreach port {0 1 2 3} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports clus_rst_n$port]
+  set_false_path -hold -from [get_ports clus_rst_n$port]
+}
+
+# Cluster clock crossings at the partitions
+# The partitions synchronize what enters their clk_clus side from clk_fab (the fabric reset, and
+# scan_in, whose chains start on clk_clus flops). At the top these paths end on a partition pin
+# whose arc belongs to clk_clus, so each gets the one-period bound of an asynchronous crossing.
+foreach port {0 1 2 3} {
+  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_clus$port]
+  set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_clus$port]
+}
+
+# Configuration image crossing
+# The request and acknowledge toggles pass two-flop synchronizers, and the image is captured
+# only after the request has been seen on the clk_fab side. One clk_fab period bounds every path
+# in both directions, below the two synchronizer cycles of the handshake.
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_fab]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_apb]
+
+# ATB handshake enable
+# The clk_fab flop that gates atb_valid and atb_afready at the port falls only while atb_clk is
+# stopped and rises only while both gated flops are low (asserted in stm_atb_master), so its
+# changes never reach the sink within one atb_clk cycle. It is the only clk_fab startpoint of
+# these two ports.
+set_multicycle_path 2 -setup -from [get_clocks clk_fab] -to [get_ports {atb_valid atb_afready}]
+set_multicycle_path 1 -hold -end -from [get_clocks clk_fab] -to [get_ports {atb_valid atb_afready}]

@@ -1,0 +1,99 @@
+# Kunzum-STM top flow
+
+TOP_FLOW_DIR := flow/kunzum_stm
+TOP_WORK := build/kunzum_stm
+TOP_SCRATCH := build/flow_top
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_RESULTS := $(TOP_WORK)/results/asap7/kunzum_stm/base
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CORES := 4
+
+# Inputs, overridable for work against stand-ins
+TOP_PORT_VIEWS ?= build/stm_port/views
+# The top reads the design's files less the partition's own units, which it takes as a black box
+TOP_SHARED := rtl/stm_pkg.sv rtl/stm_sync.sv rtl/stm_reset_sync.sv rtl/stm_clock_gate.sv
+TOP_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_PORT_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/stm_port.json"))["files"]))')
+TOP_VERILOG ?= $(filter-out $(filter-out $(TOP_SHARED),$(TOP_PORT_FILES)),$(TOP_DESIGN_FILES))
+TOP_SRAM_ARRANGEMENT ?= row
+TOP_VIEW_GOAL := $(if $(filter build/stm_port/views,$(TOP_PORT_VIEWS)),port-views)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
+# scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
+  TOP_VERILOG='$(abspath $(TOP_VERILOG))' TOP_SRAM_ARRANGEMENT=$(TOP_SRAM_ARRANGEMENT)
+
+# Run one of the flow's own scripts in the flow's environment
+# The flow's run target drops the tool's exit code, so the script's output file is the proof.
+define top-run
+	rm -f $(2)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/$(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
+	  TOP_OUTPUT=$(abspath $(2))
+	test -s $(2)
+endef
+
+# Write a stage stamp, touched only when the content of its inputs or settings changes
+define top-stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "top: $(@F) changed"; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-grt top-early top-force
+top-force:
+
+# Figures and pictures of a stage
+TOP_REPORT_INPUTS = $(addprefix $(TOP_FLOW_DIR)/,report.tcl picture.tcl)
+$(TOP_STAMPS)/report.md5: top-force
+	$(call top-stamp,$(TOP_REPORT_INPUTS),)
+
+# Synthesis, partitions and SRAMs as black boxes
+# The constraints enter at the database step only, so a change to them skips Yosys.
+TOP_SYNTH_INPUTS = design.json designs/stm_port.json $(TOP_VERILOG) $(TOP_FLOW_DIR)/config.mk \
+  $(addprefix $(TOP_PORT_VIEWS)/,stm_port.lef stm_port_slow.lib stm_port_fast.lib)
+$(TOP_STAMPS)/synth.md5: top-force | $(TOP_VIEW_GOAL)
+	$(call top-stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
+$(TOP_STAMPS)/sdc.md5: top-force
+	$(call top-stamp,constraints/kunzum_stm.func.sdc,)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5 $(TOP_STAMPS)/sdc.md5
+	$(if $(filter $(TOP_STAMPS)/synth.md5,$?),$(TOP_ORFS) do-yosys-canonicalize do-yosys)
+	cp constraints/kunzum_stm.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+$(TOP_WORK)/reports/synth.txt: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/report.md5
+	$(call top-run,report.tcl,$@)
+top-synth: $(TOP_WORK)/reports/synth.txt
+
+# Floorplan, macros, pins and power grid
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.md5 $(TOP_STAMPS)/sdc.md5 $(TOP_RESULTS)/1_2_yosys.v \
+  $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macros.tcl pdn.tcl config.mk)
+$(TOP_STAMPS)/floorplan.md5: $(TOP_RESULTS)/1_synth.odb top-force
+	$(call top-stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_SRAM_ARRANGEMENT))
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
+	$(TOP_ORFS) do-floorplan
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+# Placement
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.md5 $(TOP_FLOW_DIR)/config.mk
+$(TOP_STAMPS)/place.md5: $(TOP_RESULTS)/2_floorplan.odb top-force
+	$(call top-stamp,$(TOP_PLACE_INPUTS),)
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.md5
+	$(TOP_ORFS) do-place
+$(TOP_WORK)/reports/place.txt: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/report.md5
+	$(call top-run,report.tcl,$@)
+top-place: $(TOP_WORK)/reports/place.txt
+
+# Global route, without a clock tree yet; its figures come from the router's own session
+TOP_GRT_INPUTS = $(TOP_STAMPS)/place.md5 $(TOP_FLOW_DIR)/grt.tcl $(TOP_REPORT_INPUTS)
+$(TOP_STAMPS)/grt.md5: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/reports/place.txt top-force
+	$(call top-stamp,$(TOP_GRT_INPUTS),)
+$(TOP_WORK)/reports/grt.txt: $(TOP_STAMPS)/grt.md5
+	$(call top-run,grt.tcl,$@)
+top-grt: $(TOP_WORK)/reports/grt.txt
+
+# Constraints and taps on the placed top
+top-early: $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/kunzum_stm.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_SCRATCH)/early -j $(TOP_CORES)

@@ -1,0 +1,119 @@
+Implementation runs
+===================
+
+Each row is one run of the flow, numbered per level, with the figures from
+that run's own reports. A run that decided something has a record of its
+own beside this table, with a picture of its layout.
+
+Until the clock tree is built, WNS and TNS are the functional mode's setup
+figures at the slow corner and hold is its worst hold slack at the fast
+corner, all with ideal clocks and placement parasitics (``make port-report``).
+Overflow and DRC count stand empty until a run routes. Area is that of the
+placed standard cells and taps, with the core utilization in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `stm_port-1 <stm_port-1.rst>`_
+     - detailed placement
+     - -0.025
+     - -0.073
+     - 0.015
+     - not routed
+     - not routed
+     - 2,997 (55.3%)
+   * - stm_port-2
+     - detailed placement
+     - -0.039
+     - -0.410
+     - 0.013
+     - not routed
+     - not routed
+     - 2,973 (57.7%)
+   * - `stm_port-3 <stm_port-3.rst>`_
+     - detailed placement
+     - -0.039
+     - -0.407
+     - 0.013
+     - not routed
+     - not routed
+     - 2,975 (57.8%)
+   * - `stm_port-4 <stm_port-4.rst>`_
+     - detailed placement
+     - -0.010
+     - -0.014
+     - 0.007
+     - not routed
+     - not routed
+     - 2,997 (57.7%)
+   * - `stm_port-5 <stm_port-5.rst>`_
+     - detailed placement
+     - -0.022
+     - -0.103
+     - 0.013
+     - not routed
+     - not routed
+     - 2,986 (57.5%)
+   * - `stm_port-6 <stm_port-6.rst>`_
+     - clock tree
+     - -0.061
+     - -6.371
+     - 0.012
+     - not routed
+     - not routed
+     - 3,370 (64.9%)
+   * - stm_port-7
+     - clock tree
+     - -0.061
+     - -6.371
+     - 0.012
+     - not routed
+     - not routed
+     - 3,370 (64.9%)
+   * - `kunzum_stm-1 <kunzum_stm-1.rst>`_
+     - detailed placement (pin access failed)
+     - -0.003
+     - -0.005
+     - -0.006
+     - not routed
+     - not routed
+     - 3,237 (49.5% of the top region)
+   * - `kunzum_stm-2 <kunzum_stm-2.rst>`_
+     - global route
+     - 0.000
+     - 0.000
+     - -0.859
+     - 0
+     - not routed
+     - 3,212 (41.5% of the top region)
+   * - `kunzum_stm-3 <kunzum_stm-3.rst>`_
+     - global route
+     - 0.086
+     - 0.000
+     - -0.005
+     - 0
+     - not routed
+     - 3,249 (41.7% of the top region)
+
+The figures of stm_port-1 were read with the constraints as corrected after
+that run. stm_port-2 repeated it with the outline sized for 58% and drivers on
+the clock ports. stm_port-4 and stm_port-5 ran on a later AXI slave,
+so their WNS is not comparable with that of the earlier runs. The figures
+of stm_port-6 and stm_port-7 are after the clock tree, with propagated
+clocks. stm_port-7 ran from synthesis with the files as they stand and repeated
+stm_port-6 to the picosecond. Its placement gave a setup WNS of -0.022 ns
+and a TNS of -0.110 ns, and the views in ``build/stm_port/views``.
+
+The kunzum_stm rows are the top's. Its partitions were a placeholder in kunzum_stm-1 and
+kunzum_stm-2, so their timing holds for the top's own paths only. The top's WNS and hold are
+those of global route where it ran, a WNS of 0.000 is a met setup as ``report_wns`` gives it, and
+its area is that of the top's own cells and taps, with the top region's utilization (die less the
+partitions, SRAMs counted) in parentheses.
