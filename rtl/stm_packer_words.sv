@@ -44,25 +44,29 @@ module stm_packer_words
   logic [3:0]              send_master;
 
   // Read the head's word
-  logic [4:0] head_count;
-  logic       head_sent;
+  logic [4:0]              head_count;
+  logic [PAYLOAD_BITS-1:0] head_payload;
+  logic                    head_flag;
+  logic                    head_sent;
 
   always_comb begin
     head_count = 5'd0;
+    head_payload = '0;
     for (int m = 0; m < MASTERS; m++) begin
       head_count = head_count | (count[m] & {5{head_onehot[m]}});
+      head_payload = head_payload | (payload[m] & {PAYLOAD_BITS{head_onehot[m]}});
     end
   end
 
+  assign head_flag = |(flag & head_onehot);
   assign head_sent = |(head_onehot & send_sel);
 
-  // Fit into a fresh word, when the head's word leaves at this edge
-  logic       fresh_fit_all;
-  logic       fresh_fit_c16;
+  // Take the whole packet, or only its channel header where the two fit into
+  // no word together. The data packet then follows in the next cycle.
   logic [4:0] fresh_count;
 
-  assign fresh_fit_all = head_fits_empty;
-  assign fresh_fit_c16 = head_c16 && !head_fits_empty;
+  assign head_done = head_valid && head_fits_empty;
+  assign head_peel = head_valid && !head_fits_empty;
   assign fresh_count = head_fits_empty ? head_len_all : 5'(C16_NIBBLES);
 
   // Fit behind the open word. A resync packet only starts an empty word.
@@ -73,26 +77,25 @@ module stm_packer_words
 
   assign open_ok = !head_resync || head_count == 5'd0;
   assign open_fit_all = open_ok && head_fits_empty && head_count <= head_room_all;
-  assign open_fit_c16 = open_ok && head_c16 && !open_fit_all
+  assign open_fit_c16 = open_ok && head_c16 && !head_fits_empty
                         && head_count <= 5'(WORD_NIBBLES - C16_NIBBLES);
-  assign open_count = head_count + (open_fit_all ? head_len_all : 5'(C16_NIBBLES));
+  assign open_count = head_count + fresh_count;
 
-  logic       fit_all;
-  logic       fit_c16;
-  logic       appended;
-  logic [4:0] new_count;
+  // Send the open word at this edge when the head does not fit behind it, so
+  // that the head starts a fresh word without a stall. The word takes the
+  // output slot from the selected send, whose word stays open.
+  logic               send_now;
+  logic               fresh;
+  logic [MASTERS-1:0] leave;
+  logic [4:0]         new_count;
 
-  assign fit_all = head_valid && (head_sent ? fresh_fit_all : open_fit_all);
-  assign fit_c16 = head_valid && (head_sent ? fresh_fit_c16 : open_fit_c16);
-  assign appended = fit_all || fit_c16;
-  assign new_count = head_sent ? fresh_count : open_count;
+  assign send_now = head_valid && !head_sent && !open_fit_all && !open_fit_c16;
+  assign fresh = head_sent || send_now;
+  assign leave = send_now ? head_onehot : send_sel;
+  assign new_count = fresh ? fresh_count : open_count;
 
-  assign head_done = fit_all;
-  assign head_peel = fit_c16;
-
-  // Shift the packet behind the open word. Nibbles from the base up are
-  // written on every clock of the head's master, also when nothing fits,
-  // because the count alone marks the end of the word.
+  // Shift the packet behind the open word. Nibbles from the base up are all
+  // written, because the count alone marks the end of the word.
   logic [PAYLOAD_BITS-1:0] open_shifted;
   logic [PAYLOAD_BITS-1:0] open_mask;
   logic [PAYLOAD_BITS-1:0] shifted;
@@ -106,8 +109,8 @@ module stm_packer_words
     end
   end
 
-  assign shifted = head_sent ? head_packet[PAYLOAD_BITS-1:0] : open_shifted;
-  assign write_mask = head_sent ? '1 : open_mask;
+  assign shifted = fresh ? head_packet[PAYLOAD_BITS-1:0] : open_shifted;
+  assign write_mask = fresh ? '1 : open_mask;
 
   always_comb begin
     for (int m = 0; m < MASTERS; m++) begin
@@ -138,9 +141,9 @@ module stm_packer_words
     end
 
     always_comb begin
-      if (head_onehot[m] && appended) begin
+      if (head_onehot[m] && head_valid) begin
         count_next = new_count;
-      end else if (send_sel[m]) begin
+      end else if (leave[m]) begin
         count_next = 5'd0;
       end else begin
         count_next = count_q;
@@ -149,7 +152,7 @@ module stm_packer_words
 
     // Every packet is at least three nibbles long, so the word holds trace
     // after this edge exactly when it takes a packet or stays unsent
-    assign holds_next = (head_onehot[m] && appended) || (!send_sel[m] && count_q != 5'd0);
+    assign holds_next = (head_onehot[m] && head_valid) || (!leave[m] && count_q != 5'd0);
 
     // Clear the resync flag on a report
     always_ff @(posedge clk) begin
@@ -162,19 +165,19 @@ module stm_packer_words
         count_q <= count_next;
         if (report[m]) begin
           flag_q <= 1'b0;
-        end else if (head_onehot[m] && appended && head_resync) begin
+        end else if (head_onehot[m] && head_valid && head_resync) begin
           flag_q <= 1'b1;
-        end else if (send_sel[m]) begin
+        end else if (leave[m]) begin
           flag_q <= 1'b0;
         end
         if (report[m]) begin
           drop_pending_q <= holds_next;
-        end else if (send_sel[m]) begin
+        end else if (leave[m]) begin
           drop_pending_q <= 1'b0;
         end
         if (sweep_start) begin
           sweep_q <= holds_next;
-        end else if (send_sel[m]) begin
+        end else if (leave[m]) begin
           sweep_q <= 1'b0;
         end
       end
@@ -193,6 +196,8 @@ module stm_packer_words
   // Send selection for the next cycle. The head's master goes first, so a
   // write leaves in the cycle after its packet. Other words go round robin
   // while their FIFO at the top has room, or for a drop report or a flush.
+  // A report or a flush urges only a word that stays open at this edge, and a
+  // send at once still takes the slot.
   logic               head_busy;
   logic               head_urgent;
   logic               head_request;
@@ -206,8 +211,8 @@ module stm_packer_words
   logic [3:0]         pick_master;
 
   assign head_busy = |(head_onehot & fifo_busy);
-  assign head_urgent = |(head_onehot & (drop_pending | sweep));
-  assign head_request = head_valid && (!fit_all || !head_busy || head_urgent);
+  assign head_urgent = !fresh && |(head_onehot & (drop_pending | sweep));
+  assign head_request = head_peel || (head_valid && (!head_busy || head_urgent));
   assign eligible = nonempty & ~send_sel & ~head_onehot & (~fifo_busy | drop_pending | sweep);
   assign masked = eligible & rr_mask;
   assign pick_from = masked != '0 ? masked : eligible;
@@ -248,6 +253,8 @@ module stm_packer_words
   logic                    sel_flag;
   logic [PAYLOAD_BITS-1:0] sel_payload;
   logic [PAYLOAD_BITS-1:0] sel_mask;
+  logic [127:0]            sel_word;
+  logic [127:0]            head_word;
 
   always_comb begin
     sel_count = 5'd0;
@@ -262,20 +269,22 @@ module stm_packer_words
   end
 
   assign sel_flag = |(flag & send_sel);
+  assign sel_word = {2'b00, sel_flag, sel_count, sel_payload & sel_mask};
+  assign head_word = {2'b00, head_flag, head_count, head_payload & ~open_mask};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pkt_valid <= 1'b0;
       pkt_master <= 5'd0;
     end else begin
-      pkt_valid <= send_valid;
-      pkt_master <= {1'b0, send_master};
+      pkt_valid <= send_valid || send_now;
+      pkt_master <= {1'b0, send_now ? head_master : send_master};
     end
   end
 
   // Load zero while nothing is selected
   always_ff @(posedge clk) begin
-    pkt_word <= {2'b00, sel_flag, sel_count, sel_payload & sel_mask};
+    pkt_word <= send_now ? head_word : sel_word;
   end
 
 endmodule

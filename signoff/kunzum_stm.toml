@@ -23,4 +23,4 @@ model = ["models/fakeregfile_128x64.v"]
 name = "stm_port"
 lef = "build/stm_port/views/stm_port.lef"
 gds = "build/stm_port/results/asap7/stm_port/base/6_final.gds"
-lib = { slow = "build/stm_port/views/stm_port_slow.lib", fast = "build/stm_port/views/stm_port_fast.lib" }
+lib = { slow = "build/stm_port/views/stm_port_slow.lib", typical = "build/stm_port/views/stm_port_typical.lib", fast = "build/stm_port/views/stm_port_fast.lib" }

@@ -21,6 +21,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical view of the partition serves the top's power and drop checks
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 export MIN_ROUTING_LAYER = M2

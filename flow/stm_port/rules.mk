@@ -136,11 +136,11 @@ PORT_VIEWS = $(PORT_WORK)/views
 port-views: $(PORT_STAMPS)/views.done
 
 $(PORT_STAMPS)/views.sha: $(PORT_STAMPS)/place.sha FORCE
-	$(call port_hash,views,cat $< flow/stm_port/views.tcl constraints/stm_port.func.sdc,3_place.odb)
+	$(call port_hash,views,cat $< flow/stm_port/views.tcl flow/stm_port/rules.mk constraints/stm_port.func.sdc,3_place.odb)
 
 $(PORT_STAMPS)/views.done: $(PORT_STAMPS)/views.sha $(PORT_STAMPS)/place.done
 	@mkdir -p $(PORT_VIEWS)
-	for view in abstract slow fast; do \
+	for view in abstract slow fast typical; do \
 	  $(PORT_ORFS) run RUN_SCRIPT=$(abspath flow/stm_port/views.tcl) RUN_LOG_NAME_STEM=stm_port_view_$$view \
 	    PORT_VIEW=$$view PORT_ODB=$(abspath $(PORT_RESULTS))/3_place.odb PORT_VIEWS=$(abspath $(PORT_VIEWS)) \
 	    >/dev/null || exit 1; \
