@@ -130,8 +130,7 @@
   "flow": {
     "config": "flow/kunzum_stm/config.mk",
     "sdc": [
-      "constraints/kunzum_stm.func.sdc",
-      "constraints/kunzum_stm.shift.sdc"
+      "constraints/kunzum_stm.func.sdc"
     ]
   },
   "goal": {

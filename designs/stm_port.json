@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/stm_port/config.mk",
     "sdc": [
-      "constraints/stm_port.func.sdc",
-      "constraints/stm_port.shift.sdc"
+      "constraints/stm_port.func.sdc"
     ]
   },
   "goal": {

@@ -71,14 +71,14 @@ Plan review
      - high
      - A strip of top rows 5 um wide along the west edge for the port buffers,
        the scan muxes and the port-path hold buffers.
-     - top placement run
+     - run kunzum_stm-3 (AXI wires of 5.2 um, setup slack +90 ps in)
    * - R8
      - Four unrotated macros in a row face each other's backs, and about 356
        nets cross the westmost macro on M6.
      - medium
      - Back-to-back mirrored pairs with every pin edge on a 5 um channel, and
        buses between the macro groups.
-     - top global route run
+     - runs kunzum_stm-2 and kunzum_stm-3 (no overflow, every SRAM pin reached)
    * - R9
      - A divider balanced as a clk_fab sink puts clk_atb over its 420 ps limit,
        and an unbalanced one makes the clk_fab to clk_atb handoff a hold
@@ -94,14 +94,14 @@ Plan review
      - After either reset the clk_fab side reloads the whole image before it
        enables any master, and configuration writes during the fabric reset
        end with PSLVERR.
-     - ``+test=resets``, ``+test=apb``
+     - ``+test=reset_alone``, ``+test=reset_min``, ``+test=apb``
    * - R11
      - The divider stays unknown in four-state simulation, or clk_atb stops
        during reset and its flops never see a reset edge.
      - medium
      - The divider is cleared from the clk_fab reset path, and clk_atb has its
        own synchronizer released two clk_atb edges after the divider restarts.
-     - ``+test=resets`` (the four-state run is not built yet)
+     - ``+test=reset_alone``, ``+test=reset_min`` (the four-state run is not built yet)
 
 Second review
 -------------
@@ -131,28 +131,28 @@ Second review
      - high
      - Both edges of the divider's clear are synchronous to clk_fab, so the
        last high phase is a whole clk_fab period.
-     - ``+test=resets``
+     - ``+test=reset_alone``
    * - S3
      - clk_atb stops during the reset with ``atb_valid`` at its old or random
        value, and the sink takes a beat on the first edge afterwards.
      - high
      - ``atb_valid`` and ``atb_afready`` are forced low at the ports from the
        time ``atb_clk`` stops until the clk_atb logic has been cleared.
-     - ``+test=resets``
+     - ``+test=reset_alone``
    * - S4
      - After a fabric reset in mid-packet the reader takes the next master
        header as the rest of the lost packet and loses its place.
      - high
      - ASYNC (21 F nibbles and a 0, a run that no packet sequence contains) is
        sent first after every fabric reset and clears the reader's state.
-     - ``+test=align``
+     - ``+test=reset_align``
    * - S5
      - Writes accepted just after a fabric reset reach the decoder before the
        configuration is loaded and are discarded without a marker.
      - medium
      - No partition takes a write out of its crossing FIFO until the image is
        loaded, so early writes wait and then hold the AXI port.
-     - ``+test=resets``
+     - ``+test=reset_alone``
    * - S6
      - A trigger register clocked at the 420 ps arrival target has 19 ps for
        its output path.
@@ -161,4 +161,4 @@ Second review
        the insertion does not subtract from the 439 ps left by the 470 ps
        output delay. The clock tree must keep the trigger output registers
        near the mean arrival.
-     - top placement run (trigger path slack), clock tree run (not built yet)
+     - run kunzum_stm-3 (trig_out slack +257 ps, ideal clocks), clock tree run (not built yet)

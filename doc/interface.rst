@@ -233,7 +233,11 @@ order of the bursts, with ``bid`` = ``awid``. Writes from a master whose
 enable is clear, or while CTRL.ENABLE is clear, get OKAY and are discarded.
 
 The slave accepts one beat in each clk_clus cycle while its crossing FIFO has
-room. It can take the address of the next burst while the data of the current
+room, and the partition behind it keeps up with that rate whatever the load
+at the top, because words for full FIFOs are discarded there rather than
+held. Only a write whose C16 and packet do not fit one word together (a
+channel change on a timestamped 64-bit write) holds the port for one clk_fab
+cycle. It can take the address of the next burst while the data of the current
 one flows, and it holds up to four responses for ``bready``. ``wvalid`` may
 come before ``awvalid``. Both ``awready`` and ``wready`` may fall in any cycle,
 and are low while the port's cluster reset is asserted and during a fabric

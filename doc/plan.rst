@@ -89,11 +89,21 @@ Cells stand behind wrappers: ``stm_sync`` (two-flop synchronizer),
 Sizing
 ------
 
-The sizing parameter is ``MASTERS``, the masters of one partition, fixed at
-16 in the package ``stm_pkg``. With 16 masters the block has exactly the 64
-masters of the SoC, and each master gets 16 of its partition's 256 FIFO words.
-The count from the first synthesis is recorded in the run records and in the
-README.
+The sizing parameter is ``MASTERS``, the masters of one partition, set to 16
+in the package ``stm_pkg``. With 16 masters the block has exactly one master
+for each of the 64 cores, and each master gets 16 of its partition's 256 FIFO
+words.
+
+The first synthesis of the full RTL (run stm_port-1) gave 17,016 cells for the
+partition, and the current RTL gives 18,937 (run stm_port-8). About 190 flops
+and their logic (the open word, channel, timestamp and state) belong to each
+master, roughly 800 cells. With 20 masters the partition would come to about
+22,000 cells, nearest the 24,000 of the estimate, but the four masters added
+to each partition would have no core to serve, since a cluster has 16 cores.
+``MASTERS`` therefore stays at 16, and the partition is smaller than the
+estimate. The top's own logic synthesizes to 22,173 cells (run kunzum_stm-4),
+above its estimate of 16,000, mostly in the stream packer, the four FIFO
+controls and the configuration copies.
 
 .. list-table:: Area estimates (ASAP7: 0.36 um2 a scan flop, 0.09 um2 an average logic cell)
    :header-rows: 1
@@ -103,7 +113,8 @@ README.
      - Shape
    * - ``stm_port``
      - 24,000 cells, 3,900 um2 after scan and repair
-     - 116 x 58 um at 58% (6,700 um2)
+     - 116 x 58 um at 58% (6,700 um2); placed in run stm_port-8 as
+       110.16 x 54.0 um at 57.2%
    * - ``kunzum_stm`` own logic
      - 16,000 cells, 2,900 um2
      -
@@ -118,10 +129,17 @@ README.
      -
    * - Die
      - 4 x 6,700 + 14,200 + 1,160 = 42,200 um2
-     - 168 x 252 um, about 2:3
+     - 168 x 252 um, about 2:3; placed in run kunzum_stm-4 as
+       174.528 x 239.760 um
 
 The four partitions stacked along the west edge take 232 um of the 252 um
 height. The remaining 20 um are top rows at the north and south ends.
+
+The placed outline differs from the estimate. The partitions came out at
+3,204 um2 of cells and 5,600 um2 of core, and the SRAM pairs stand upright in a
+row east of the logic column, which sets the die's width. The top region is
+then 18,050 um2, of which the SRAMs and the top's cells fill 42.0%, short of
+the 52% target. The outline is not frozen yet.
 
 Floorplan
 ---------
@@ -361,12 +379,17 @@ derived from them as follows.
      - Derivation
    * - AXI ports (clk_clus)
      - 450 ps in and out
-     - see the partition constraints
-     - top budget plus the west strip's buffer and wire
+     - 520 ps in and out
+     - the top's 450 ps plus 70 ps for the west strip's buffer and wire
    * - clk_fab pins
      - none (inside the block)
-     - see the partition constraints
-     - both ends registered, the period split between the levels
+     - 500 ps in and out
+     - both ends registered: 437 ps for each level and 63 ps of wire between
+       them make up the 937.5 ps period
+   * - every port, shift mode
+     - 3 ns in and out
+     - 3 ns in and out
+     - the tester's budget at both levels
    * - ``trig_out`` (clk_fab)
      - 470 ps out
      -

@@ -78,6 +78,14 @@ placed standard cells and taps, with the core utilization in parentheses.
      - not routed
      - not routed
      - 3,370 (64.9%)
+   * - `stm_port-8 <stm_port-8.rst>`_
+     - detailed placement
+     - 0.002
+     - 0.000
+     - 0.015
+     - not routed
+     - not routed
+     - 3,204 (57.2%)
    * - `kunzum_stm-1 <kunzum_stm-1.rst>`_
      - detailed placement (pin access failed)
      - -0.003
@@ -102,6 +110,14 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - not routed
      - 3,249 (41.7% of the top region)
+   * - `kunzum_stm-4 <kunzum_stm-4.rst>`_
+     - global route
+     - 0.085
+     - 0.000
+     - -0.005
+     - 0
+     - not routed
+     - 3,253 (42.0% of the top region)
 
 The figures of stm_port-1 were read with the constraints as corrected after
 that run. stm_port-2 repeated it with the outline sized for 58% and drivers on

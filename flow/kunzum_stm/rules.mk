@@ -97,3 +97,10 @@ top-grt: $(TOP_WORK)/reports/grt.txt
 # Constraints and taps on the placed top
 top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/kunzum_stm.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_SCRATCH)/early -j $(TOP_CORES)
+
+# Constraints on the synthesized top, for CI, which does not place the top
+.PHONY: top-early-synth
+top-early-synth: $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/kunzum_stm.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_SCRATCH)/early_synth -j $(TOP_CORES)
+
+CI_TARGETS += top-early-synth
