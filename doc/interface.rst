@@ -358,8 +358,9 @@ before. Neither an M8 nor an ASYNC changes what the block will send for a
 master's channel and timestamp, except as stated under `Resets`_ and
 `Overflow and resync`_.
 
-The block sends ASYNC as the first 22 nibbles after every fabric reset, at
-once, as a beat of its own if no trace follows.
+The block sends ASYNC as the first 22 nibbles after every fabric reset, as
+soon as the clk_fab side has loaded the register image (so that its
+``atb_id`` is TRACEID), as a beat of its own if no trace follows.
 
 Words
 ~~~~~

@@ -147,6 +147,8 @@ module kunzum_stm
   logic [PORTS-1:0][16*TRIGGERS-1:0]      cfg_trig_channel;
   logic [PORTS-1:0][16*TRIGGERS-1:0]      cfg_trig_mask;
   logic [6:0]                             trace_id;
+  logic                                   trace_loaded;
+  logic                                   pack_enable;
 
   logic [ALL_MASTERS-1:0]                 request_one;
   logic [ALL_MASTERS-1:0]                 request_two;
@@ -653,6 +655,9 @@ module kunzum_stm
     .chunk_count(chunk_count)
   );
 
+  // Hold the first beat after a fabric reset until the image is loaded, so that its atb_id is TRACEID
+  assign pack_enable = beat_enable && trace_loaded;
+
   stm_stream_packer u_stream_packer (
     .clk(clk_fab_root),
     .rst_n(core_reset_n),
@@ -664,7 +669,7 @@ module kunzum_stm
     .info_valid(info_valid),
     .data_valid(data_valid),
     .credit(credit),
-    .beat_enable(beat_enable),
+    .beat_enable(pack_enable),
     .beat_space(beat_space),
     .beat_idle(beat_idle),
     .atb_high(atb_high),
@@ -734,7 +739,8 @@ module kunzum_stm
     .cfg_trig_en(cfg_trig_en),
     .cfg_trig_channel(cfg_trig_channel),
     .cfg_trig_mask(cfg_trig_mask),
-    .trace_id(trace_id)
+    .trace_id(trace_id),
+    .trace_loaded(trace_loaded)
   );
 
 endmodule

@@ -24,7 +24,8 @@ module stm_apb_regs
   output logic [PORTS-1:0][TRIGGERS-1:0]      cfg_trig_en,
   output logic [PORTS-1:0][16*TRIGGERS-1:0]   cfg_trig_channel,
   output logic [PORTS-1:0][16*TRIGGERS-1:0]   cfg_trig_mask,
-  output logic [6:0]                          trace_id
+  output logic [6:0]                          trace_id,
+  output logic                                trace_loaded
 );
 
   localparam logic [9:0] ADDR_CTRL = 10'h000;
@@ -292,5 +293,7 @@ module stm_apb_regs
       trace_id <= traceid;
     end
   end
+
+  assign trace_loaded = fab_loaded;
 
 endmodule

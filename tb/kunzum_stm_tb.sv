@@ -77,6 +77,7 @@ module kunzum_stm_tb;
   int w_waits [4] = '{default: 0};
   int w_idle [4] = '{default: 0};
   int clus_edges [4] = '{default: 0};
+  longint clus_assert_ps [4] = '{default: 0};
   bit axi_judged [4] = '{default: 1'b0};
   longint last_w_ps = 0;
 
@@ -86,6 +87,7 @@ module kunzum_stm_tb;
   int atb_idle = 0;
   bit ts_hold = 1'b0;
   logic [39:0] ts_jump = '0;
+  logic [39:0] ts_step = 40'd1;
   bit fab_judged = 1'b0;
   bit apb_judged = 1'b0;
   bit trig_judged = 1'b0;
@@ -296,6 +298,7 @@ module kunzum_stm_tb;
       bit aw_hs;
       bit w_hs;
       bit b_hs;
+      bit in_reset;
       t = now_ps();
       aw_hs = awvalid && awready === 1'b1;
       w_hs = wvalid && wready === 1'b1;
@@ -304,8 +307,10 @@ module kunzum_stm_tb;
 
       // Check the outputs and feed the model
       if (axi_judged[k]) begin
-        // The fabric reset reaches the port through the top's reset register stage
-        if ((!clus_rst_n[k] || (!fab_rst_n && t > model.fab_assert_ps + 3 * fab_period_ps)) &&
+        // The fabric reset reaches the port through the top's reset register stage. A cluster reset
+        // that falls on this very edge is not yet seen by the port, so that edge is not judged.
+        in_reset = !clus_rst_n[k] && t > clus_assert_ps[k];
+        if ((in_reset || (!fab_rst_n && t > model.fab_assert_ps + 3 * fab_period_ps)) &&
             (awready !== 1'b0 || wready !== 1'b0)) begin
           ready_in_reset++;
           if (ready_in_reset == 1)
@@ -315,7 +320,7 @@ module kunzum_stm_tb;
           progress($sformatf("port %0d: ready high on %0d clk_clus edges in reset", k, ready_in_reset));
           ready_in_reset = 0;
         end
-        if (!clus_rst_n[k] && bvalid !== 1'b0)
+        if (in_reset && bvalid !== 1'b0)
           fail("axi", $sformatf("port %0d: bvalid while clus_rst_n%0d is asserted", k, k));
         if (clus_rst_n[k]) begin
           model.axi_b(k, bvalid === 1'b1, bready, bid, bresp, t);
@@ -551,13 +556,21 @@ module kunzum_stm_tb;
       ts_value <= #DRIVE ts_value + ts_jump;
       ts_jump = 0;
     end else if (!ts_hold) begin
-      ts_value <= #DRIVE ts_value + 40'd1;
+      ts_value <= #DRIVE ts_value + ts_step;
     end
     if (atb_valid === 1'b1) atb_idle = 0;
     else atb_idle++;
 
     if (trig_judged && fab_rst_n && t > model.fab_release_ps + 12 * fab_period_ps)
       model.trig_sample(fab_cycle, trig_out, trig_exact);
+
+    // The interface names no delay for trig_out after fab_rst_n asserts. The bench allows the reset
+    // synchronizer and one distribution register, 2 clk_fab edges. No write can match again in the
+    // first cycles after the release.
+    if (fab_judged && t > model.fab_assert_ps + 2 * fab_period_ps + 2
+        && (!fab_rst_n || t <= model.fab_release_ps + 4 * fab_period_ps) && trig_out !== 4'd0)
+      fail("trigger", $sformatf("trig_out 0x%0h %s", trig_out,
+                                !fab_rst_n ? "more than 2 cycles into fab_rst_n" : "right after the fab_rst_n release"));
 
     if (fab_judged) begin
       if (!fab_rst_n && t > model.fab_assert_ps + 3 * fab_period_ps + 2
@@ -758,6 +771,17 @@ module kunzum_stm_tb;
     end
   endtask
 
+  // Every write made since entry number `from` must have been traced
+  task automatic check_delivered(int from, string check);
+    stm_entry e;
+    for (int i = from; i < model.entries.size(); i++) begin
+      e = model.entries[i];
+      if (e.state != DELIVERED)
+        fail(check, $sformatf("master %0d: %s written at %0.3f ns after the stream went quiet was not traced",
+                              e.master, e.text(), real'(e.t_w) / 1000.0));
+    end
+  endtask
+
   task automatic stop_traffic();
     for (int k = 0; k < 4; k++) auto_kind[k] = AUTO_OFF;
   endtask
@@ -870,6 +894,7 @@ module kunzum_stm_tb;
   task automatic clus_reset_pulse(int k, longint length_ps);
     progress($sformatf("clus_rst_n%0d asserted for %0d ps", k, length_ps));
     clus_rst_n[k] = 1'b0;
+    clus_assert_ps[k] = now_ps();
     model.clus_reset(k, now_ps());
     delay_ps(length_ps);
     clus_rst_n[k] = 1'b1;
@@ -1024,7 +1049,8 @@ module kunzum_stm_tb;
 
   // Every packet type in both lanes and in 64 bits, channel and timestamp compression, FIXED, INCR and WRAP
   // bursts, every SLVERR condition, response order and the four held responses, disabled masters and
-  // CTRL.ENABLE, and the resync of a timestamped 64-bit write with a channel change (R1)
+  // CTRL.ENABLE, the resync of a timestamped 64-bit write with a channel change (R1), and the round-robin
+  // order of the top's arbiter
   task automatic test_directed();
     stm_request r;
     logic [39:0] a;
@@ -1210,6 +1236,43 @@ module kunzum_stm_tb;
     model.decode(1);
     if (model.ovf_by_master[21] == 0) fail("directed", "master 21 did not overflow");
     if (model.after_ovf_type[STAMPED] == 0) fail("directed", "no timestamped write came first after an OVF");
+
+    // Each D64 on an unchanged channel fills a word of its own, so two writes of one master in a row
+    // are two grants in a row. The first writes may have been granted before atb_ready fell, and
+    // the last one of a master leaves its partition late, so neither is judged.
+    progress("directed: round robin between two masters with words waiting");
+    for (int low = 0; low < 63; low++) begin
+      ready_mode = 2;
+      model.order.delete();
+      model.keep_order = 1;
+      for (int i = 0; i < 14; i++) begin
+        push(low / 16, make_write(low % 16, 16'h2900 + 16'(low), PLAIN, 3, 0));
+        push((low + 1) / 16, make_write((low + 1) % 16, 16'h2900 + 16'(low + 1), PLAIN, 3, 0));
+      end
+      wait_axi_idle();
+      fab_wait(40);
+      ready_mode = 0;
+      wait_quiet(24);
+      model.decode(1);
+      model.keep_order = 0;
+      check_round_robin(low, low + 1, 12);
+    end
+  endtask
+
+  task automatic check_round_robin(int first, int second, int skip);
+    int later;
+    int other;
+    for (int p = skip; p + 1 < model.order.size(); p++) begin
+      if (model.order[p] != model.order[p + 1]) continue;
+      other = model.order[p] == first ? second : first;
+      later = 0;
+      for (int q = p + 2; q < model.order.size(); q++) if (model.order[q] == other) later++;
+      if (later >= 2) begin
+        fail("arbiter", $sformatf("master %0d granted twice in a row while master %0d had words waiting",
+                                  model.order[p], other));
+        break;
+      end
+    end
   endtask
 
   // Latency with no contention over single writes and short bursts of every packet type (R6), and the
@@ -1290,8 +1353,8 @@ module kunzum_stm_tb;
       rate = real'(w_count[k] - start[k]) / real'(clus_edges[k] - edges[k]);
       progress($sformatf("workload: port %0d took %0.3f beats per clk_clus cycle (%0d cycles awready low, %0d wready low, %0d no wvalid)",
                          k, rate, aw_waits[k], w_waits[k], w_idle[k]));
-      // The interface bounds no partition stall, so this only catches a slave that loses most of its rate
-      if (rate < 0.7) fail("axi", $sformatf("port %0d took %0.3f beats per clk_clus cycle", k, rate));
+      // Each partition keeps up with one write per clk_clus cycle whatever the load at the top
+      if (rate < 0.99) fail("axi", $sformatf("port %0d took %0.3f beats per clk_clus cycle", k, rate));
     end
     stop_traffic();
     wait_quiet();
@@ -1305,8 +1368,11 @@ module kunzum_stm_tb;
 
   // Overflow and resync: resync after atb_ready was held low (R1), drop reports with an open word and with
   // writes in flight for every packet type (R2), back-to-back drops counted against OVF (R3), and overflow
-  // followed by silence and by a flush (R4)
+  // followed by silence and by a flush (R4), then drop reports, resync and flush on every master of every port
   task automatic test_overflow();
+    int neighbour;
+    int ptype;
+    int first;
     configure(1, '1);
 
     progress("overflow: atb_ready low, then resync");
@@ -1358,6 +1424,55 @@ module kunzum_stm_tb;
     model.decode(1);
     if (model.ovf_pending[55] == 0) fail("overflow", "master 55 stopped after losing writes, and no OVF ends its trace");
 
+    // Round j overflows local master j on all four ports at once, with every packet type and a channel
+    // change on each write, while master j + 1 keeps writing one channel. A drop report must leave the
+    // other master's channel and timestamp alone. Once the stream is quiet, both masters must trace
+    // again without loss. Each round starts from a new timestamp, so that all 40 bits change.
+    progress("overflow: every master in turn");
+    for (int j = 0; j < 16; j++) begin
+      neighbour = (j + 1) % 16;
+      ts_jump = 40'(j + 1) * 40'h0F_0F0F_0F0F - ts_value;
+      ready_mode = 2;
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 40; i++) begin
+          ptype = (i + j) % 4;
+          push(k, make_write(j, ptype == FLAG ? fresh_channel() : channel_of(k, j, i % 2), ptype,
+                             i % 3 == 2 ? 2 : 3, i % 2));
+          if (i % 4 == 1) push(k, make_write(neighbour, channel_of(k, neighbour, 2), STAMPED, 2, 0));
+        end
+      end
+      wait_axi_idle();
+      fab_wait(50);
+
+      // Request a flush in odd rounds while the markers are still pending
+      if (j % 2 == 1) begin
+        flush_req = 1;
+        fab_wait(100);
+      end
+      ready_mode = 0;
+      wait_quiet();
+      flush_and_wait();
+
+      // Write both masters again, once right after the other master and once after a jump
+      first = model.entries.size();
+      for (int k = 0; k < 4; k++) begin
+        push(k, make_write(j, channel_of(k, j, 0), STAMPED, 3, 0));
+        push(k, make_write(neighbour, channel_of(k, neighbour, 2), STAMPED, 2, 1));
+      end
+      wait_quiet(24);
+      ts_jump = 40'h07_6543_2100;
+      fab_wait(2);
+      for (int k = 0; k < 4; k++) begin
+        push(k, make_write(neighbour, channel_of(k, neighbour, 2), STAMPED, 2, 0));
+        push(k, make_write(j, channel_of(k, j, 0), STAMPED, 3, 0));
+      end
+      wait_quiet(24);
+      model.decode(1);
+      check_delivered(first, "overflow");
+    end
+    for (int m = 0; m < 64; m++)
+      if (model.ovf_by_master[m] == 0) fail("overflow", $sformatf("master %0d did not overflow", m));
+
     for (int ptype = 0; ptype < 4; ptype++)
       if (model.after_ovf_type[ptype] == 0)
         fail("overflow", $sformatf("no %s write came first after an OVF", type_name(ptype, 0)));
@@ -1366,9 +1481,11 @@ module kunzum_stm_tb;
   endtask
 
   // Backpressure and flush: random atb_ready, atb_afvalid at random times under traffic and idle, and
-  // flushes while a write sits in the crossing FIFO or the partition pipeline
+  // flushes while a write sits in the crossing FIFO or the partition pipeline, and on each port while a burst
+  // still waits in its crossing FIFO
   task automatic test_flush();
     longint t;
+    int id;
     configure(1, '1);
     for (int k = 0; k < 4; k++) begin
       auto_kind[k] = AUTO_MIXED;
@@ -1403,12 +1520,33 @@ module kunzum_stm_tb;
       flush_and_wait();
       wait_quiet(24);
     end
+
+    // Each write below moves its master to the other of two channels, and the timestamp steps by
+    // 2^24 each cycle, so a C16 and a D64TS with 7 timestamp nibbles do not fit one word. Each write
+    // then packs over two cycles and the burst backs up the crossing FIFO. The request follows the
+    // last W handshake by d cycles, so every write still waiting in the FIFO is old enough for the
+    // flush. Only one port is busy, so the other partitions finish their part of the flush at once.
+    ts_step = 40'h00_0100_0001;
+    for (int k = 0; k < 4; k++) begin
+      progress($sformatf("flush: port %0d with a burst still waiting in its crossing FIFO", k));
+      for (int d = 4; d < 14; d++) begin
+        id = (d + k) % 8;
+        for (int i = 0; i < 20; i++)
+          push(k, make_write(id + 8 * (i % 2), channel_of(k, id + 8 * (i % 2), i / 2 % 2), STAMPED, 3, 0));
+        wait_axi_idle();
+        wait_until(last_w_ps + d * fab_period_ps);
+        flush_and_wait();
+        wait_quiet(24);
+      end
+    end
+    ts_step = 40'd1;
   endtask
 
   // Triggers: all four with values and masks, matches from several ports in one cycle and in consecutive
-  // cycles, disabled triggers, disabled masters and CTRL.ENABLE clear
+  // cycles, disabled triggers, disabled masters and CTRL.ENABLE clear, and fabric resets with matches in flight
   task automatic test_trigger();
     int channels [8] = '{16'h1234, 16'h5678, 16'h56F3, 16'h8001, 16'h9233, 16'h0000, 16'h1235, 16'hFFFF};
+    longint t;
     configure(1, '1);
     calibrate_trigger();
     trig_exact = 1;
@@ -1466,6 +1604,17 @@ module kunzum_stm_tb;
     settle();
     for (int k = 0; k < 4; k++) push(k, make_write(1, channels[k + 2], MARKED, 3, 0));
     wait_quiet(16);
+
+    // Assert fab_rst_n at each cycle of the trigger pipeline behind a matching write on every port
+    progress("trigger: fab_rst_n with matches in flight");
+    for (int d = 1; d < 9; d++) begin
+      for (int k = 0; k < 4; k++) push(k, make_write(pick(0, 15), channels[(k + d) % 5], pick(0, 3), 2, 0));
+      wait_beat(0, t);
+      wait_until(t + d * fab_period_ps + pick(50, 850));
+      fab_reset_pulse(fab_min_ps());
+      wait_async();
+      wait_quiet(16);
+    end
   endtask
 
   // APB registers: reset values, read and write, reserved bits, read-only registers, unmapped addresses,
@@ -1582,7 +1731,8 @@ module kunzum_stm_tb;
     configure(1, '1);
   endtask
 
-  // Each reset alone in mid-traffic (R10, R11), with an access in the first cycle after it ends
+  // Each reset alone in mid-traffic (R10, R11), with an access in the first cycle after it ends, and the
+  // atb_id of the ASYNC after a fabric reset
   task automatic test_reset_alone();
     configure(1, '1);
     for (int k = 0; k < 4; k++) begin
@@ -1620,6 +1770,19 @@ module kunzum_stm_tb;
     fab_wait(400);
     configure(1, '1);
     fab_wait(400);
+
+    // The ASYNC after a fabric reset is a beat like any other and carries TRACEID. One TRACEID write
+    // before each of two resets makes one of them follow an even number of image transfers.
+    for (int i = 0; i < 2; i++) begin
+      progress($sformatf("reset: fab_rst_n alone after a TRACEID write, %0d", i));
+      apb_write(TRACEID, 32'(pick(2, 127)));
+      settle();
+      fab_wait(pick(20, 60));
+      off_edge();
+      fab_reset_pulse(fab_min_ps());
+      wait_async();
+      fab_wait(100);
+    end
   endtask
 
   // Resets together and at their minimum lengths from random traffic states, and swept cycle by cycle over
@@ -1649,6 +1812,7 @@ module kunzum_stm_tb;
     atb_holding = 0;
     for (int p = 0; p < 4; p++) begin
       clus_rst_n[p] = 1'b0;
+      clus_assert_ps[p] = now_ps();
       model.clus_reset(p, now_ps());
     end
     delay_ps(apb_min_ps());

@@ -337,6 +337,10 @@ package stm_ref_pkg;
     int trig_latency;
     int trig_slack;
 
+    // Master of each decoded write, while a test asks for the order
+    bit keep_order;
+    int order[$];
+
     function new();
       fab_t0_ps = 2000;
       fab_period_fs = 937500;
@@ -394,6 +398,7 @@ package stm_ref_pkg;
       window_count = 0;
       trig_latency = -1;
       trig_slack = 16;
+      keep_order = 0;
     endfunction
 
     // Time base
@@ -1202,6 +1207,7 @@ package stm_ref_pkg;
       launch = beat_launch[b];
       accept = beat_accept[b];
       delivered++;
+      if (keep_order) order.push_back(m);
       if (verbose)
         progress($sformatf("decoded master %0d at nibble %0d: %s 0x%0h on channel 0x%04h%s", m, at, type_name(ptype, wide),
                            data, channel, has_ts ? $sformatf(", timestamp 0x%010h of %0.3f ns", value, ts_time(value)) : ""));
