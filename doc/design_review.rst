@@ -71,14 +71,14 @@ Plan review
      - high
      - A strip of top rows 5 um wide along the west edge for the port buffers,
        the scan muxes and the port-path hold buffers.
-     - run kunzum_stm-3 (AXI wires of 5.2 um, setup slack +90 ps in)
+     - run kunzum_stm-5 (AXI wires of 5.2 um, setup slack +85 ps in)
    * - R8
      - Four unrotated macros in a row face each other's backs, and about 356
        nets cross the westmost macro on M6.
      - medium
      - Back-to-back mirrored pairs with every pin edge on a 5 um channel, and
        buses between the macro groups.
-     - runs kunzum_stm-2 and kunzum_stm-3 (no overflow, every SRAM pin reached)
+     - runs kunzum_stm-2 to kunzum_stm-5 (no overflow, every SRAM pin reached)
    * - R9
      - A divider balanced as a clk_fab sink puts clk_atb over its 420 ps limit,
        and an unbalanced one makes the clk_fab to clk_atb handoff a hold
@@ -161,4 +161,4 @@ Second review
        the insertion does not subtract from the 439 ps left by the 470 ps
        output delay. The clock tree must keep the trigger output registers
        near the mean arrival.
-     - run kunzum_stm-3 (trig_out slack +257 ps, ideal clocks), clock tree run (not built yet)
+     - run kunzum_stm-5 (trig_out slack +269 ps, ideal clocks), clock tree run (not built yet)

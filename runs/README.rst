@@ -118,6 +118,14 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - not routed
      - 3,253 (42.0% of the top region)
+   * - `kunzum_stm-5 <kunzum_stm-5.rst>`_
+     - global route
+     - 0.085
+     - 0.000
+     - -0.005
+     - 0
+     - not routed
+     - 3,287 (42.1% of the top region)
 
 The figures of stm_port-1 were read with the constraints as corrected after
 that run. stm_port-2 repeated it with the outline sized for 58% and drivers on

@@ -50,7 +50,7 @@ dict for {kind count} $kinds {
 # and with propagated clocks once the tree is built
 set ::clock_tree_built [expr {[string index [file tail $::env(PORT_REPORT_ODB)] 0] >= 4}]
 foreach mode {func shift} {
-  # Clear the constraints, and the reference pins that the arrival helper
+  # Clear the constraints, and the reference pins that the arrival procedure
   # noted for the delays just cleared
   sta::clear_sta
   if {[info exists ::clock_arrival::referenced]} {
