@@ -203,6 +203,24 @@ module stm_port
     .trig_match(trig_match)
   );
 
+  // Register the drop report at the edge
+  // The report leaves a top register with only half the period for the wire,
+  // and the encoder's decode of it needs most of a period of its own.
+  logic       drop_valid_q;
+  logic [4:0] drop_master_q;
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_q) begin
+      drop_valid_q <= 1'b0;
+    end else begin
+      drop_valid_q <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    drop_master_q <= drop_master;
+  end
+
   // Pack into words
   stm_packer u_packer (
     .clk(clk_fab),
@@ -226,8 +244,8 @@ module stm_port
     .dec_ts(dec_ts),
     .advance(advance),
     .fifo_busy(fifo_busy),
-    .drop_valid(drop_valid),
-    .drop_master(drop_master),
+    .drop_valid(drop_valid_q),
+    .drop_master(drop_master_q),
     .flush_req(flush_req),
     .flush_done(flush_done),
     .pkt_valid(pkt_valid),

@@ -61,5 +61,9 @@ export PORT_PLACE_SETUP_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PORT_FLOW_DIR)/cts_repair.tcl
+# flow/stm_port/cts.tcl builds the trees in place of the flow's step, and
+# cts_repair.tcl repairs against them.
+export PORT_CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export PORT_CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PORT_CTS_CLUSTER_SIZE = 20
+export PORT_CTS_CLUSTER_DIAMETER = 40

@@ -1,14 +1,38 @@
-# stm_port timing repair after the clock tree
+# stm_port repair after the clock trees
 
-# Port budgets now count from the mean arrival of the built tree.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts_trees.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Read the constraints against the built trees
+# Port budgets count from the mean arrival of the built tree, which the
+# constraints read once clock_tree_built is set.
 set ::clock_tree_built 1
 sta::clear_sta
 read_sdc $::env(FLOW_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
 
+puts "stm_port cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold
 repair_timing_helper -setup
 repair_timing_helper -hold
-global_connect
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+puts "stm_port cts: after repair"
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

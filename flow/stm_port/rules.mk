@@ -24,7 +24,7 @@ PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(PORT_ORFS_ARGS)
 PORT_HOOKS_FLOORPLAN := flow/stm_port/floorplan.tcl flow/stm_port/pins.tcl \
   flow/stm_port/pdn.tcl flow/common/scan_swap.tcl
 PORT_HOOKS_PLACE := flow/common/scan_stitch.tcl flow/stm_port/place_repair.tcl
-PORT_HOOKS_CTS := flow/stm_port/cts_repair.tcl
+PORT_HOOKS_CTS := flow/stm_port/cts.tcl flow/stm_port/cts_repair.tcl
 
 # One section of config.mk, with the Design section that every stage reads
 port_section = awk -v want='$(1)' '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ {name = substr($$0, 3)} name == "Design" || name == want' $(PORT_CONFIG)
@@ -85,7 +85,12 @@ $(PORT_STAMPS)/place.done: $(PORT_STAMPS)/place.sha $(PORT_STAMPS)/gp.done
 
 $(PORT_STAMPS)/cts.done: $(PORT_STAMPS)/cts.sha $(PORT_STAMPS)/place.done
 	@echo "stm_port: clock tree"
-	$(PORT_ORFS) do-cts
+	rm -f $(PORT_RESULTS)/4_1_cts*.odb
+	$(PORT_ORFS) run RUN_SCRIPT=$(abspath flow/stm_port/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts_trees >/dev/null
+	test -s $(PORT_RESULTS)/4_1_cts_trees.odb
+	$(PORT_ORFS) run RUN_SCRIPT=$(abspath flow/stm_port/cts_repair.tcl) RUN_LOG_NAME_STEM=4_1_cts >/dev/null
+	test -s $(PORT_RESULTS)/4_1_cts.odb
+	$(PORT_ORFS) do-4_cts
 	cp $< $@
 
 $(PORT_STAMPS)/route.done: $(PORT_STAMPS)/route.sha $(PORT_STAMPS)/cts.done
@@ -130,19 +135,20 @@ port-check-bad: port-gp
 port-early: port-gp
 	signoff run signoff/stm_port.toml --early $(PORT_CHECK_ODB) --out build/flow_port/early -j $(PORT_CORES)
 
-# Abstract and timing models of the placed partition, for the top's trial
-# placement. Each Liberty view is written in a session with its corner alone.
+# Abstract and timing models of the routed partition, for the top, with
+# parasitics extracted from its wires. Each Liberty view is written in a
+# session with its corner alone.
 PORT_VIEWS = $(PORT_WORK)/views
 port-views: $(PORT_STAMPS)/views.done
 
-$(PORT_STAMPS)/views.sha: $(PORT_STAMPS)/place.sha FORCE
-	$(call port_hash,views,cat $< flow/stm_port/views.tcl flow/stm_port/rules.mk constraints/stm_port.func.sdc,3_place.odb)
+$(PORT_STAMPS)/views.sha: $(PORT_STAMPS)/final.sha FORCE
+	$(call port_hash,views,cat $< flow/stm_port/views.tcl constraints/stm_port.func.sdc,6_final.odb)
 
-$(PORT_STAMPS)/views.done: $(PORT_STAMPS)/views.sha $(PORT_STAMPS)/place.done
+$(PORT_STAMPS)/views.done: $(PORT_STAMPS)/views.sha $(PORT_STAMPS)/final.done
 	@mkdir -p $(PORT_VIEWS)
 	for view in abstract slow fast typical; do \
 	  $(PORT_ORFS) run RUN_SCRIPT=$(abspath flow/stm_port/views.tcl) RUN_LOG_NAME_STEM=stm_port_view_$$view \
-	    PORT_VIEW=$$view PORT_ODB=$(abspath $(PORT_RESULTS))/3_place.odb PORT_VIEWS=$(abspath $(PORT_VIEWS)) \
+	    PORT_VIEW=$$view PORT_ODB=$(abspath $(PORT_RESULTS))/6_final.odb PORT_VIEWS=$(abspath $(PORT_VIEWS)) \
 	    >/dev/null || exit 1; \
 	  grep "stm_port views" $(PORT_LOGS)/stm_port_view_$$view.log; \
 	done

@@ -18,8 +18,8 @@ if {$view ne "abstract"} {
 read_db $::env(PORT_ODB)
 
 # Abstract: obstruct every routing layer of the partition over the whole
-# block, because the placed block has no wires on M3 and M4 yet and the top
-# must stay above M5 there
+# block, so that the top routes above M5 there and never between the
+# partition's own wires
 if {$view eq "abstract"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -38,7 +38,7 @@ if {$view eq "abstract"} {
 set ::env(PORT_VIEW) $view
 read_sdc $::env(PORT_ROOT)/constraints/stm_port.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name stm_port_$view -cell_name stm_port $views/stm_port_$view.lib
 puts "stm_port views: $view model written to $views/stm_port_$view.lib"
