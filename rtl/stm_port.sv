@@ -221,6 +221,15 @@ module stm_port
     drop_master_q <= drop_master;
   end
 
+  // Register the FIFO levels at the edge
+  // Each level feeds the word arbiter's eligibility, which takes most of a
+  // period after the half period that the top's register and the wire use.
+  logic [MASTERS-1:0] fifo_busy_q;
+
+  always_ff @(posedge clk_fab) begin
+    fifo_busy_q <= fifo_busy;
+  end
+
   // Pack into words
   stm_packer u_packer (
     .clk(clk_fab),
@@ -243,7 +252,7 @@ module stm_port
     .dec_size64(dec_size64),
     .dec_ts(dec_ts),
     .advance(advance),
-    .fifo_busy(fifo_busy),
+    .fifo_busy(fifo_busy_q),
     .drop_valid(drop_valid_q),
     .drop_master(drop_master_q),
     .flush_req(flush_req),

@@ -13,6 +13,7 @@ LEVELS = {
     "stm_port": {
         "utilization": 58.0,
         "utilization_keys": ["PORT_UTILIZATION"],
+        "growth_key": "PORT_GROWTH",
         "aspect": 2.0,
         "aspect_keys": ["PORT_ASPECT"],
         "max_layer": "M5",
@@ -29,6 +30,7 @@ LEVELS = {
     "kunzum_stm": {
         "utilization": 52.0,
         "utilization_keys": ["TOP_UTILIZATION", "CORE_UTILIZATION"],
+        "growth_key": None,
         "aspect": 2.0 / 3.0,
         "aspect_keys": ["TOP_ASPECT"],
         "max_layer": "M7",
@@ -48,8 +50,10 @@ LEVELS = {
 }
 
 # The outline is sized before placement from the synthesized area and an
-# allowance for repair (PORT_GROWTH), and placement repair moves the area by
-# a few percent either way, so utilization may stand 2 points off target.
+# allowance for what repair and the clock trees add later (PORT_GROWTH), so
+# the placed design stands at the target divided by that allowance. Placement
+# repair moves the area by a few percent either way, so utilization may stand
+# 2 points off that figure.
 UTILIZATION_TOLERANCE = 2.0
 
 # The height is snapped to 2.16 um and the width keeps the area, which moves
@@ -330,9 +334,12 @@ def main():
                 continue
         used += area
     utilization = 100.0 * used / (core_area - blocks)
-    check.item(abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
+    growth = float(settings.get(target["growth_key"], 1.0)) if target["growth_key"] else 1.0
+    placed_target = target["utilization"] / growth
+    check.item(abs(utilization - placed_target) <= UTILIZATION_TOLERANCE,
                f"utilization {utilization:.1f}% of {core_area - blocks:.0f} um2, "
-               f"target {target['utilization']:g}% within {UTILIZATION_TOLERANCE:g} points")
+               f"target {target['utilization']:g}% after a growth of {growth:g}, "
+               f"{placed_target:.1f}% at placement, within {UTILIZATION_TOLERANCE:g} points")
     check.item(unplaced == 0, f"{unplaced} instances unplaced")
     check.item(not unpowered, f"{len(unpowered)} supply pins of instances on no net"
                + (f": {' '.join(f'{i}/{p}' for i, p in unpowered[:4])}" if unpowered else ""))

@@ -15,6 +15,7 @@ export VERILOG_FILES ?= $(addprefix $(PORT_ROOT)/,$(shell jq -r '.files[]' $(POR
 # repair. SDC_FILE is gone after CTS, so FLOW_SDC keeps the path.
 export SDC_FILE = $(PORT_ROOT)/constraints/stm_port.func.sdc
 export FLOW_SDC = $(SDC_FILE)
+export PORT_SHIFT_SDC = $(PORT_ROOT)/constraints/stm_port.shift.sdc
 export PORT_FLOW = 1
 
 export CORNER = WC
@@ -47,7 +48,9 @@ export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
 export PORT_UTILIZATION = 58
 export PORT_ASPECT = 2.0
-export PORT_GROWTH = 1.01
+# Placement repair, the clock trees and hold repair grew the cell area by 9%
+# from the scan netlist to the clock tree stage
+export PORT_GROWTH = 1.10
 export PORT_MARGIN = 1.08
 
 # Placement

@@ -21,6 +21,23 @@ report_worst_slack -min
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Repair hold in shift mode
+# One scan clock drives both trees there, so paths between the clk_clus and
+# clk_fab trees need hold buffers that the functional repair never sees.
+sta::clear_sta
+read_sdc $::env(PORT_SHIFT_SDC)
+set_wire_rc -clock -layers {M4 M5}
+estimate_parasitics -placement
+puts "stm_port cts: shift mode before hold repair"
+report_worst_slack -min
+repair_timing_helper -hold
+
+# Return to the functional constraints
+sta::clear_sta
+read_sdc $::env(FLOW_SDC)
+set_wire_rc -clock -layers {M4 M5}
+estimate_parasitics -placement
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -20,8 +20,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the placed cells at the target utilization, with room
-# for the buffers and resizing that placement adds (PORT_GROWTH)
+# Size the core for the final cells at the target utilization, with room
+# for what placement repair, the clock trees and hold repair add (PORT_GROWTH)
 set placed_area [expr {($cell_area + $scan_area) * $::env(PORT_GROWTH)}]
 set core_area [expr {$placed_area / ($::env(PORT_UTILIZATION) / 100.0)}]
 set aspect $::env(PORT_ASPECT)

@@ -24,7 +24,7 @@ PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(PORT_ORFS_ARGS)
 PORT_HOOKS_FLOORPLAN := flow/stm_port/floorplan.tcl flow/stm_port/pins.tcl \
   flow/stm_port/pdn.tcl flow/common/scan_swap.tcl
 PORT_HOOKS_PLACE := flow/common/scan_stitch.tcl flow/stm_port/place_repair.tcl
-PORT_HOOKS_CTS := flow/stm_port/cts.tcl flow/stm_port/cts_repair.tcl
+PORT_HOOKS_CTS := flow/stm_port/cts.tcl flow/stm_port/cts_repair.tcl constraints/stm_port.shift.sdc
 
 # One section of config.mk, with the Design section that every stage reads
 port_section = awk -v want='$(1)' '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ {name = substr($$0, 3)} name == "Design" || name == want' $(PORT_CONFIG)
