@@ -11,6 +11,13 @@ CI_TARGETS :=
 
 include flow/stm_port/rules.mk
 -include flow/kunzum_stm/rules.mk
+-include scripts/sim.mk
+-include scripts/measure.mk
+-include scripts/sta.mk
+include proofs/proofs.mk
+
+# Short checks of the project's own that need no layout
+CI_TARGETS += sim-xprop sim-xprop-bad measure-ir-good measure-ir-bad
 
 .PHONY: help ci
 help:
