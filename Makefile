@@ -27,6 +27,16 @@ help:
 	@echo "  make port-check    floorplan and scan targets on the placed database"
 	@echo "  make port-early    signoff --early on the placed database"
 	@echo "  make port-views    abstract LEF and Liberty views for the top"
+	@echo "Top kunzum_stm:"
+	@echo "  make top-synth top-floorplan top-place top-grt top-cts top-route top-final"
+	@echo "Checks of the project's own:"
+	@echo "  make port-measure top-measure ir-measure   utilization, channels, SLVT, hold buffers, IR share"
+	@echo "  make clock-tree flat-sta                   clock insertion and skew, flat timing"
+	@echo "  make port-scan-sim top-scan-sim sim-xprop  scan shift and four-state simulations"
+	@echo "  make proofs                                proofs of the timing exceptions"
+	@echo "Everything:"
+	@echo "  make signoff       both levels to GDS, the sign-off command and the checks above"
+	@echo "  make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff"
 	@echo "  make ci            $(CI_TARGETS)"
 
 # Function checks of both levels: lock, design, bench, mutants and coverage
@@ -46,3 +56,64 @@ ci-function-port: ci-lock
 ci: ci-function-top ci-function-port $(CI_TARGETS)
 	@echo "ci: $(words ci-function-top ci-function-port $(CI_TARGETS)) passed, 0 failed"
 
+
+# Whole sign-off
+# Both levels are rebuilt to GDS, the partition's views are written, the
+# sign-off command runs at each level, and then the project's own checks.
+# Every step runs even when an earlier one fails, and the summary lists the
+# failures.
+SIGNOFF_STEPS := port-final port-views signoff-port top-final signoff-top \
+  port-measure top-measure ir-measure clock-tree flat-sta port-scan-sim top-scan-sim sim-xprop proofs
+
+.PHONY: signoff signoff-port signoff-top
+# A level counts as signed off only on SIGNOFF PASS, not on OPEN
+signoff_level = set -o pipefail; mkdir -p build/logs; \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) 2>&1 | tee build/logs/signoff_$(1).log; \
+  tail -1 build/logs/signoff_$(1).log | grep -q '^SIGNOFF PASS'
+
+signoff-port: port-final
+	$(call signoff_level,stm_port)
+
+signoff-top: top-final
+	$(call signoff_level,kunzum_stm)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff: failed:$$failed"; exit 1; \
+	fi; \
+	echo "signoff: every step passed"
+
+# Hand-off views
+# GDS, netlist, SPEF and constraints of both levels, with the partition's
+# abstract and timing models, copied from the final databases and the
+# sign-off runs' extraction.
+HANDOFF := build/handoff
+PORT_FINAL := build/stm_port/results/asap7/stm_port/base
+TOP_FINAL := build/kunzum_stm/results/asap7/kunzum_stm/base
+
+.PHONY: handoff
+handoff: port-views
+	@for file in $(PORT_FINAL)/6_final.gds $(PORT_FINAL)/6_final.v $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v \
+	  build/signoff/stm_port/parasitics/SS.spef build/signoff/stm_port/parasitics/FF.spef \
+	  build/signoff/kunzum_stm/parasitics/SS.spef build/signoff/kunzum_stm/parasitics/FF.spef; do \
+	  test -s $$file || { echo "handoff: $$file is missing" >&2; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/stm_port $(HANDOFF)/kunzum_stm
+	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/stm_port/stm_port.gds
+	cp $(PORT_FINAL)/6_final.v $(HANDOFF)/stm_port/stm_port.v
+	cp $(PORT_VIEWS)/stm_port.lef $(PORT_VIEWS)/stm_port_slow.lib $(PORT_VIEWS)/stm_port_typical.lib \
+	  $(PORT_VIEWS)/stm_port_fast.lib $(HANDOFF)/stm_port/
+	cp build/signoff/stm_port/parasitics/SS.spef $(HANDOFF)/stm_port/stm_port_slow.spef
+	cp build/signoff/stm_port/parasitics/FF.spef $(HANDOFF)/stm_port/stm_port_fast.spef
+	cp constraints/stm_port.func.sdc constraints/stm_port.shift.sdc $(HANDOFF)/stm_port/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/kunzum_stm/kunzum_stm.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/kunzum_stm/kunzum_stm.v
+	cp build/signoff/kunzum_stm/parasitics/SS.spef $(HANDOFF)/kunzum_stm/kunzum_stm_slow.spef
+	cp build/signoff/kunzum_stm/parasitics/FF.spef $(HANDOFF)/kunzum_stm/kunzum_stm_fast.spef
+	cp constraints/kunzum_stm.func.sdc constraints/kunzum_stm.shift.sdc $(HANDOFF)/kunzum_stm/
+	@ls -l $(HANDOFF)/*

@@ -11,37 +11,12 @@ set_wire_rc -clock -layers {M4 M5}
 
 repair_clock_inverters
 
-# Collect each clock's root net and every gated net behind its clock gates
-set nets {}
-foreach clock {clk_fab clk_clus} {
-  set clock_nets [list $clock]
-  set queue [list $clock]
-  while {[llength $queue]} {
-    set net [[ord::get_db_block] findNet [lindex $queue 0]]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-          lappend clock_nets [$gated getName]
-          lappend queue [$gated getName]
-        }
-      }
-    }
-  }
-  puts "stm_port cts: $clock with [expr {[llength $clock_nets] - 1}] gated nets"
-  lappend nets {*}$clock_nets
-}
-
-# Build both trees
-# The builder balances each clock on its own, gated branches with free
-# registers. Both go into one call, because a second call in one session
-# stops in the builder's characterization (CTS-0065), and a build on a
-# database that holds one tree already crashes. The net names go as one
-# string, since the builder splits it at spaces and a Tcl list would brace
-# the escaped names.
-clock_tree_synthesis -clk_nets [join $nets " "] \
+# Build the clk_fab and clk_clus trees
+# Without -clk_nets the builder traces each clock through its clock gates and
+# balances the gated registers with the free ones. Listing the gated nets
+# makes each of them a tree of its own, which left the free clk_clus
+# registers 21 ps ahead of the gated ones.
+clock_tree_synthesis \
   -root_buf $::env(PORT_CTS_ROOT_BUF) \
   -buf_list $::env(PORT_CTS_BUF_LIST) \
   -sink_clustering_enable \
@@ -53,8 +28,63 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-report_clock_skew
+estimate_parasitics -placement
+
+# Report each clock's arrival by branch, at the slow corner
+# A branch is the registers behind one clock gate, or those that no gate
+# drives.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return free
+}
+
+foreach clock {clk_clus clk_fab} {
+  set count [dict create free 0]
+  set total [dict create free 0.0]
+  set earliest 1e9
+  set latest -1e9
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set branch [branch_of [sta::sta_to_db_pin $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $count $branch]} {
+      dict set count $branch 0
+      dict set total $branch 0.0
+    }
+    dict incr count $branch
+    dict set total $branch [expr {[dict get $total $branch] + $arrival}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set means {}
+  dict for {branch sinks} $count {
+    if {$sinks > 0} {
+      lappend means [expr {[dict get $total $branch] / $sinks}]
+    }
+  }
+  set free [dict get $count free]
+  puts [format "stm_port cts: %s %d branches, arrival %.1f to %.1f ps, branch means %.1f to %.1f ps" \
+    $clock [llength $means] $earliest $latest \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  puts [format "stm_port cts: %s %d free registers, mean %.1f ps" $clock $free \
+    [expr {[dict get $total free] / max(1, $free)}]]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_trees.odb

@@ -24,7 +24,10 @@ repair_timing_helper -hold
 # Repair hold in shift mode
 # One scan clock drives both trees there, so paths between the clk_clus and
 # clk_fab trees need hold buffers that the functional repair never sees.
+# clear_sta drops the port delays, so the record of reference-pin delays
+# that the constraints helper keeps is cleared with them.
 sta::clear_sta
+set ::clock_arrival::referenced {}
 read_sdc $::env(PORT_SHIFT_SDC)
 set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
@@ -34,6 +37,7 @@ repair_timing_helper -hold
 
 # Return to the functional constraints
 sta::clear_sta
+set ::clock_arrival::referenced {}
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
