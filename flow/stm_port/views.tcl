@@ -35,10 +35,14 @@ if {$view eq "abstract"} {
 
 # Timing model: the functional constraints with the test controls free and
 # without drivers, which write_timing_model would count into every arc
+# The clocks are propagated through the built trees, so every arc carries
+# the partition's own insertion delay.
 set ::env(PORT_VIEW) $view
+set ::clock_tree_built 1
 read_sdc $::env(PORT_ROOT)/constraints/stm_port.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name stm_port_$view -cell_name stm_port $views/stm_port_$view.lib
 puts "stm_port views: $view model written to $views/stm_port_$view.lib"
