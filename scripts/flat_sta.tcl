@@ -1,0 +1,548 @@
+# Flat timing of kunzum_stm
+
+# Label the progress lines
+if {![info exists ::who]} {
+  set ::who flat_sta
+}
+
+# Check the settings and files
+foreach name {STA_MODE STA_CORNER STA_LIBS STA_TOP_NETLIST STA_PORT_NETLIST STA_TOP_SDC STA_PORT_SDC STA_PARASITICS} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "$name is not set"
+  }
+}
+set mode $::env(STA_MODE)
+set corner $::env(STA_CORNER)
+set files [concat $::env(STA_LIBS) $::env(STA_TOP_NETLIST) $::env(STA_PORT_NETLIST) $::env(STA_TOP_SDC) $::env(STA_PORT_SDC)]
+switch $::env(STA_PARASITICS) {
+  spef {
+    foreach name {STA_TOP_SPEF STA_PORT_SPEF} {
+      if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "$name is not set, and STA_PARASITICS is spef"
+      }
+      lappend files $::env($name)
+    }
+  }
+  none {
+    puts "$::who: note: no parasitics are read, so every wire is ideal and the figures only show the mechanics"
+  }
+  default {
+    error "STA_PARASITICS is '$::env(STA_PARASITICS)', not spef or none"
+  }
+}
+foreach file $files {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+puts "$::who: mode $mode, corner $corner"
+
+# Read the corner's libraries
+# The kit's Liberty files give timing groups on some output pins, which the reader ignores (1212).
+suppress_msg 1212
+foreach lib $::env(STA_LIBS) {
+  puts "$::who: reading $lib"
+  read_liberty $lib
+}
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
+  error "the first library does not set ps, and the constraints are written in ps"
+}
+
+# Link the top over the partition's netlist
+puts "$::who: reading $::env(STA_PORT_NETLIST) and $::env(STA_TOP_NETLIST)"
+read_verilog $::env(STA_PORT_NETLIST)
+read_verilog $::env(STA_TOP_NETLIST)
+link_design -no_black_boxes kunzum_stm
+
+# Find the four partition instances
+set partitions {}
+foreach cell [get_cells -quiet u_port*] {
+  if {[get_property $cell ref_name] ne "stm_port"} continue
+  if {![get_property $cell is_hierarchical]} {
+    error "[get_name $cell] is linked as a leaf cell, not as the partition's netlist"
+  }
+  lappend partitions [get_name $cell]
+}
+if {[lsort $partitions] ne {u_port0 u_port1 u_port2 u_port3}} {
+  error "the top holds the partitions '$partitions', not u_port0 to u_port3"
+}
+set leaves [get_cells -hierarchical * -filter {is_hierarchical == 0}]
+set unmapped 0
+foreach cell $leaves {
+  if {[get_property $cell liberty_cell] eq ""} {
+    incr unmapped
+  }
+}
+if {$unmapped} {
+  error "$unmapped leaf cells have no Liberty view"
+}
+set inside [llength [get_cells u_port0/* -filter {is_hierarchical == 0}]]
+puts "$::who: linked kunzum_stm, [llength $leaves] cells, of which 4 x $inside in the partitions"
+
+# Read the parasitics, the partition's once for each instance
+proc read_parasitics {file args} {
+  puts "$::who: reading $file $args"
+  sta::redirect_string_begin
+  set failed [catch {eval [concat read_spef $args [list $file]]} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "read_spef $file: $message"
+  }
+  set misses [regexp -all -inline -line {^Warning.*\.spef line .*$} $text]
+  if {[llength $misses]} {
+    puts [join [lrange $misses 0 9] \n]
+    error "$file does not match the netlist: [llength $misses] warnings"
+  }
+}
+
+proc pin_or_port {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "$name is neither a pin nor a port"
+  }
+  return $pin
+}
+
+proc has_loads {name} {
+  set pin [pin_or_port $name]
+  if {[string match *_p_Port $pin]} {
+    set pin [sta::get_port_pin $pin]
+  }
+  set loads 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[[$connected next] is_load]} {
+      incr loads
+    }
+  }
+  $connected finish
+  return $loads
+}
+
+if {$::env(STA_PARASITICS) eq "spef"} {
+  read_parasitics $::env(STA_TOP_SPEF)
+  foreach partition $partitions {
+    read_parasitics $::env(STA_PORT_SPEF) -path $partition
+  }
+
+  # Check that every driver with a load is annotated
+  # Unloaded drivers (unused SRAM outputs, the tree's dummy loads) carry no D_NET and are left out.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[has_loads $name]} {
+      lappend missing "$name ($kind)"
+    }
+  }
+  if {[llength $missing]} {
+    puts [join [lrange $missing 0 19] \n]
+    error "[llength $missing] drivers with loads lack parasitics"
+  }
+  puts "$::who: every driver with a load is annotated"
+}
+
+# Read the top's constraints with the tree taken as built
+# Both SDCs take their sign-off branches only while the flow's switches are unset.
+set ::clock_tree_built 1
+unset -nocomplain ::env(TOP_FLOW) ::env(PORT_FLOW) ::env(PORT_VIEW)
+puts "$::who: reading $::env(STA_TOP_SDC)"
+read_sdc $::env(STA_TOP_SDC)
+
+# Apply the partition's own exceptions under each instance
+# The partition SDC is run in a child interpreter. Its object queries are prefixed with the instance,
+# its clocks are renamed to the top's, and a partition port becomes the instance's pin. An exception
+# from or to such a pin is applied -through it, because the path now starts or ends at the top.
+# Clocks, budgets, loads, drivers, derates and case analysis on ports belong to the top SDC in a flat
+# run, so those commands are only counted. OpenSTA reads its caller's line back as a list, which
+# fails on an expansion ({*}), so each call into it is built as a list and evaluated.
+namespace eval partition_sdc {
+  variable skipped {create_clock set_clock_uncertainty set_clock_transition set_load set_driving_cell
+    set_input_transition set_input_delay set_output_delay set_timing_derate set_max_transition
+    set_max_capacitance set_max_fanout}
+  variable applied {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing}
+  variable queries {get_pins get_cells get_nets get_ports get_clocks all_inputs all_outputs}
+}
+
+proc partition_sdc::names {objects} {
+  set names {}
+  foreach object $objects {
+    if {[string match *_p_Clock $object]} {
+      lappend names [get_name $object]
+    } else {
+      lappend names [get_full_name $object]
+    }
+  }
+  if {[llength $names] > 2} {
+    return "[lindex $names 0] and [expr {[llength $names] - 1}] more"
+  }
+  return [join $names " "]
+}
+
+proc partition_sdc::query {instance clocks command args} {
+  variable clock_pins
+  set options {}
+  set patterns {}
+  set quiet 0
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -quiet {
+        set quiet 1
+        lappend options $word
+      }
+      -filter - -of_objects {
+        lappend options $word [lindex $args [incr index]]
+      }
+      -no_clocks {
+        lappend options $word
+      }
+      default {
+        if {[string match -* $word]} {
+          error "$command $word is not supported in a partition SDC"
+        }
+        lappend patterns {*}$word
+      }
+    }
+  }
+  switch $command {
+    get_clocks {
+      set found {}
+      foreach pattern $patterns {
+        if {![dict exists $clocks $pattern]} {
+          error "the partition's clock $pattern has no counterpart at the top"
+        }
+        lappend found {*}[get_clocks [dict get $clocks $pattern]]
+      }
+      return $found
+    }
+    all_inputs - all_outputs {
+      set direction [expr {$command eq "all_inputs" ? "input" : "output"}]
+      set found {}
+      foreach pin [get_pins $instance/* -filter "direction == $direction"] {
+        if {"-no_clocks" in $options && $pin in $clock_pins} continue
+        lappend found $pin
+      }
+      return $found
+    }
+    get_ports {
+      set command get_pins
+    }
+  }
+  set options [lsearch -all -inline -not $options -no_clocks]
+  if {[llength $patterns]} {
+    set prefixed [lmap pattern $patterns { string cat $instance / $pattern }]
+    set found [eval [concat $command $options [list $prefixed]]]
+  } else {
+    set found [eval [concat $command $options]]
+  }
+  if {![llength $found] && !$quiet} {
+    error "$command $patterns matches nothing under $instance"
+  }
+  return $found
+}
+
+proc partition_sdc::exception {instance command args} {
+  variable count
+  set words {}
+  set from_pins {}
+  set to_pins {}
+  set throughs {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {![regexp {^-(rise_|fall_)?(from|to|through)$} $word -> edge point]} {
+      lappend words $word
+      continue
+    }
+    set objects [lindex $args [incr index]]
+    set boundary [lmap object $objects {
+      expr {[string match *_p_Pin $object] && [get_property $object is_hierarchical]}
+    }]
+    if {$point ne "through" && 1 in $boundary} {
+      if {0 in $boundary} {
+        error "$command $word mixes partition ports with other objects"
+      }
+      if {$point eq "from"} {
+        lappend from_pins -${edge}through $objects
+      } else {
+        lappend to_pins -${edge}through $objects
+      }
+    } elseif {$point eq "through"} {
+      lappend throughs $word $objects
+    } else {
+      lappend words $word $objects
+    }
+  }
+  set words [concat $words $from_pins $throughs $to_pins]
+  set shown [lmap word $words {
+    expr {[string match _*_p_* [lindex $word 0]] ? "\[[names $word]\]" : $word}
+  }]
+  puts "$::who: $instance: $command [join $shown]"
+  dict incr count $command
+  eval [linsert $words 0 $command]
+}
+
+proc partition_sdc::skip {instance command args} {
+  variable count
+  variable clock_pins
+  if {$command eq "create_clock"} {
+    lappend clock_pins {*}[lindex $args end]
+  }
+  dict incr count "$command (skipped)"
+}
+
+proc partition_sdc::case_analysis {instance args} {
+  variable count
+  set objects [lindex $args end]
+  set boundary [lmap object $objects { get_property $object is_hierarchical }]
+  if {0 ni $boundary} {
+    dict incr count "set_case_analysis (skipped)"
+    return
+  }
+  puts "$::who: $instance: set_case_analysis [join [lrange $args 0 end-1]] \[[names $objects]\]"
+  dict incr count set_case_analysis
+  eval [linsert $args 0 set_case_analysis]
+}
+
+proc partition_sdc::source_file {file} {
+  if {[file normalize $file] ne [file normalize /opt/signoff/sdc.tcl]} {
+    error "the partition SDC sources $file, which a flat run can't follow"
+  }
+}
+
+proc partition_sdc::apply {file instance clocks} {
+  variable skipped
+  variable applied
+  variable queries
+  variable count {}
+  variable clock_pins {}
+  set child [interp create]
+  foreach command $queries {
+    interp alias $child $command {} partition_sdc::query $instance $clocks $command
+  }
+  foreach command $applied {
+    interp alias $child $command {} partition_sdc::exception $instance $command
+  }
+  foreach command $skipped {
+    interp alias $child $command {} partition_sdc::skip $instance $command
+  }
+  interp alias $child set_case_analysis {} partition_sdc::case_analysis $instance
+  interp alias $child at_mean_arrival {} partition_sdc::clock_words $clocks
+  interp eval $child {rename source tcl_source}
+  interp alias $child source {} partition_sdc::source_file
+  if {[catch {interp eval $child [list tcl_source $file]} message]} {
+    set line ?
+    regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
+    interp delete $child
+    error "$file line $line, under $instance: $message"
+  }
+  interp delete $child
+  set summary [lmap {command times} $count { string cat $command " " $times }]
+  puts "$::who: $instance: [join $summary {, }]"
+}
+
+proc partition_sdc::clock_words {clocks clock} {
+  return [list -clock [dict get $clocks $clock]]
+}
+
+foreach partition $partitions {
+  regexp {\d+$} $partition cluster
+  set clocks [dict get {
+    func {clk_fab clk_fab clk_clus clk_clus@}
+    shift {scan_clk scan_clk}
+  } $mode]
+  set clocks [string map [list @ $cluster] $clocks]
+  puts "$::who: applying $::env(STA_PORT_SDC) under $partition"
+  partition_sdc::apply $::env(STA_PORT_SDC) $partition $clocks
+}
+
+# Time the clocks through the built trees
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Keep the scan enable's constant off the clock gates
+# The kit's ICGx1 gives its rising CLK to GCLK arc no condition and its falling arcs conditions on
+# ENA and SE. Once SE is a constant, one condition holds and OpenSTA drops the unconditional arc, so
+# every register behind the gate loses its rising clock in shift mode. scan_en is then held at the
+# other loads of its buffer tree and left free at the gates, which pass the clock either way, and
+# the gates' SE pins get a false path, because the constant kept them from being timed.
+proc broken_gates {} {
+  set broken {}
+  foreach gate [get_cells -hierarchical * -filter {is_clock_gate == 1}] {
+    foreach pin [get_pins -of_objects $gate -filter {direction == input}] {
+      set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] eq "combinational" && [$edge cond] eq "" && [$edge is_disabled_constant]} {
+          lappend broken [get_full_name $gate]
+        }
+      }
+      $edges finish
+    }
+  }
+  return [lsort -unique $broken]
+}
+
+sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]
+set broken [broken_gates]
+if {[llength $broken]} {
+  set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
+  if {$value ni {0 1}} {
+    error "[llength $broken] clock gates lose their rising arc to a constant that scan_en does not set"
+  }
+  set held {0 {} 1 {}}
+  set gate_pins {}
+  set todo [list [list [sta::get_port_pin [get_ports scan_en]] $value]]
+  while {[llength $todo]} {
+    set todo [lassign $todo next]
+    lassign $next driver level
+    set loads [$driver connected_pin_iterator]
+    while {[$loads has_next]} {
+      set pin [$loads next]
+      if {![$pin is_leaf] || ![$pin is_load]} continue
+      set cell [$pin instance]
+      set library_cell [$cell liberty_cell]
+      if {[$library_cell is_buffer] || [$library_cell is_inverter]} {
+        set out [expr {[$library_cell is_inverter] ? 1 - $level : $level}]
+        foreach output [get_pins -of_objects [get_cells [get_full_name $cell]] -filter {direction == output}] {
+          lappend todo [list $output $out]
+        }
+      } elseif {[get_property [get_cells [get_full_name $cell]] is_clock_gate]} {
+        lappend gate_pins $pin
+      } else {
+        dict lappend held $level $pin
+      }
+    }
+    $loads finish
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach level {0 1} {
+    if {[llength [dict get $held $level]]} {
+      set_case_analysis $level [dict get $held $level]
+    }
+  }
+  set_false_path -to $gate_pins
+  set broken [broken_gates]
+  if {[llength $broken]} {
+    error "[llength $broken] clock gates still lose their rising arc, [lindex $broken 0] first"
+  }
+  puts "$::who: scan_en held at [llength [dict get $held 1]] pins at 1 and [llength [dict get $held 0]] at 0,\
+    and left free with a false path at [llength $gate_pins] clock gate pins"
+}
+
+# A caller that wants the loaded design alone stops here
+if {[info exists ::load_only]} {
+  return
+}
+
+# Sum up setup and hold
+puts "$::who: timing every path"
+set failures {}
+set summary {}
+foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst > 1e-3} {
+    error "no $check check was found"
+  }
+  set worst [sta::time_sta_ui $worst]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set failing [sta::endpoint_violation_count $side]
+  lappend summary [format "%-5s  %10.1f  %12.1f  %9d" $check $worst $total $failing]
+  if {$worst < 0} {
+    lappend failures [format "%s WNS %.1f ps on %d endpoints" $check $worst $failing]
+  }
+}
+
+# Walk the worst path to every endpoint
+# A path crosses a partition's pins when it starts or ends inside the partition and not both. A
+# filtered search (-through the pins) ran for over 20 minutes on one partition in shift mode, so the
+# worst path to each endpoint is classified instead, and a crossing path that is not the worst at its
+# endpoint is not seen. OpenSTA frees the paths of one search at the next, so each is described and
+# shown before the next.
+proc level {pin} {
+  if {[regexp {^(u_port\d+)/} [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc path_line {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  return [format "  %9.1f  %-17s  %s -> %s" [get_property $path slack] "[level $start] > [level $end]" \
+    [get_full_name $start] [get_full_name $end]]
+}
+
+set header [format "  %9s  %-17s  %s" "slack ps" levels "startpoint -> endpoint"]
+set options {-fields {slew capacitance fanout} -digits 1}
+sta::parse_report_path_options report_checks options full 1
+puts "\nFlat timing, mode $mode, corner $corner\n"
+puts "check  WNS ps      TNS ps        failing"
+puts [join $summary \n]
+foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
+  set worst {}
+  set crossing {}
+  set counts {}
+  foreach partition $partitions {
+    dict set counts $partition 0
+  }
+  set first_crossing ""
+  set paths [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    if {[llength $worst] < 10} {
+      lappend worst [path_line $path]
+    }
+    set levels [lsort -unique [list [level [get_property $path startpoint]] [level [get_property $path endpoint]]]]
+    if {[llength $levels] == 1} continue
+    foreach partition $levels {
+      if {$partition eq "top"} continue
+      if {![dict exists $crossing $partition]} {
+        dict set crossing $partition [path_line $path]
+      }
+      if {[get_property $path slack] < 0} {
+        dict incr counts $partition
+      }
+    }
+    if {$first_crossing eq ""} {
+      set first_crossing $path
+    }
+  }
+  puts "\nWorst $check paths, one for each endpoint\n$header\n[join $worst \n]"
+  puts "\nWorst $check path across each partition's pins\n$header"
+  foreach partition $partitions {
+    if {![dict exists $crossing $partition]} {
+      error "no $check path crosses the pins of $partition"
+    }
+    puts [dict get $crossing $partition]
+  }
+  puts "  failing endpoints on crossing paths: [join [lmap {partition count} $counts { string cat $partition " " $count }] {, }]"
+  puts ""
+  sta::report_path_end $first_crossing
+}
+
+# Give the verdict
+puts "\n$::who: crossing paths are taken from the worst path to each endpoint"
+puts "$::who: not checked here: slew, capacitance, fanout, pulse width and unconstrained endpoints"
+if {[llength $failures]} {
+  puts "\n$::who: $mode $corner FAIL: [join $failures {; }]"
+  exit 1
+}
+set note [expr {$::env(STA_PARASITICS) eq "none" ? ", without parasitics" : ""}]
+puts "\n$::who: $mode $corner PASS$note"

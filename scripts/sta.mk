@@ -1,0 +1,144 @@
+# Flat timing and clock trees of the whole hierarchy
+
+STA_WORK ?= build/sta
+STA_TIMEOUT ?= 3600
+STA_MODES ?= func shift
+STA_CORNERS ?= slow fast
+
+# Inputs: each level's whole sign-off run, or the snapshot stand-ins (STA_INPUTS=snap)
+STA_INPUTS ?= signoff
+STA_SNAP ?= build/sta/snap
+ifeq ($(STA_INPUTS),snap)
+STA_TOP_NETLIST ?= $(STA_SNAP)/kunzum_stm.v
+STA_PORT_NETLIST ?= $(STA_SNAP)/stm_port.v
+STA_PARASITICS ?= none
+STA_TOP_SPEF_slow ?= $(STA_SNAP)/kunzum_stm.spef
+STA_TOP_SPEF_fast ?= $(STA_SNAP)/kunzum_stm.spef
+STA_PORT_SPEF_slow ?= $(STA_SNAP)/stm_port.spef
+STA_PORT_SPEF_fast ?= $(STA_SNAP)/stm_port.spef
+endif
+STA_TOP_OUT ?= build/signoff/kunzum_stm
+STA_PORT_OUT ?= build/signoff/stm_port
+STA_TOP_NETLIST ?= $(STA_TOP_OUT)/layout/final.v
+STA_PORT_NETLIST ?= $(STA_PORT_OUT)/layout/final.v
+STA_PARASITICS ?= spef
+STA_TOP_SPEF_slow ?= $(STA_TOP_OUT)/parasitics/SS.spef
+STA_TOP_SPEF_fast ?= $(STA_TOP_OUT)/parasitics/FF.spef
+STA_PORT_SPEF_slow ?= $(STA_PORT_OUT)/parasitics/SS.spef
+STA_PORT_SPEF_fast ?= $(STA_PORT_OUT)/parasitics/FF.spef
+STA_TOP_SDC_func ?= constraints/kunzum_stm.func.sdc
+STA_TOP_SDC_shift ?= constraints/kunzum_stm.shift.sdc
+STA_PORT_SDC_func ?= constraints/stm_port.func.sdc
+STA_PORT_SDC_shift ?= constraints/stm_port.shift.sdc
+
+# Libraries: the flow's slow (WC) and fast (BC) NLDM lists in every flavour, and the SRAM's own view
+STA_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+STA_LIB_DIR ?= $(STA_PLATFORM)/lib/NLDM
+STA_FLAVOURS ?= RVT LVT SLVT
+sta_kit_libs = $(foreach vt,$(STA_FLAVOURS),$(addprefix $(STA_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+STA_SRAM_LIB ?= $(STA_LIB_DIR)/fakeregfile_128x64.lib
+STA_LIBS_slow ?= $(call sta_kit_libs,SS) $(STA_SRAM_LIB)
+STA_LIBS_fast ?= $(call sta_kit_libs,FF) $(STA_SRAM_LIB)
+
+# Clock limits of the specification: clock, insertion and skew in ps
+STA_CLOCK_LIMITS ?= clk_fab 595 100 clk_atb 420 80 clk_clus 350 80 clk_apb 350 80
+
+# One sta session for a script, mode and corner: $(call sta_session,script,mode,corner)
+define sta_session
+	@mkdir -p $(STA_WORK)/$(1)
+	@echo "$(1): $(2) mode, $(3) corner, log $(STA_WORK)/$(1)/$(2)_$(3).log"
+	@set -o pipefail; STA_MODE=$(2) STA_CORNER=$(3) STA_LIBS='$(STA_LIBS_$(3))' \
+	  STA_TOP_NETLIST=$(STA_TOP_NETLIST) STA_PORT_NETLIST=$(STA_PORT_NETLIST) \
+	  STA_TOP_SDC=$(STA_TOP_SDC_$(2)) STA_PORT_SDC=$(STA_PORT_SDC_$(2)) STA_PARASITICS=$(STA_PARASITICS) \
+	  STA_TOP_SPEF=$(STA_TOP_SPEF_$(3)) STA_PORT_SPEF=$(STA_PORT_SPEF_$(3)) \
+	  STA_CLOCK_LIMITS='$(STA_CLOCK_LIMITS)' TMPDIR=/tmp \
+	  timeout $(STA_TIMEOUT) sta -no_init -no_splash -threads 1 -exit scripts/$(1).tcl 2>&1 \
+	  | tee $(STA_WORK)/$(1)/$(2)_$(3).log
+endef
+
+# Run every session of a script, then list the verdicts: $(call sta_all,script)
+define sta_all
+	@status=0; $(MAKE) --no-print-directory -k $(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS),$(1)-$(mode)-$(corner))) \
+	  || status=1; \
+	echo "$(1): verdicts"; \
+	for mode in $(STA_MODES); do for corner in $(STA_CORNERS); do \
+	  log=$(STA_WORK)/$(subst -,_,$(1))/$${mode}_$${corner}.log; \
+	  grep -h "^$(subst -,_,$(1)): $$mode $$corner \(PASS\|FAIL\)" $$log 2>/dev/null \
+	    || echo "$(subst -,_,$(1)): $$mode $$corner gave no verdict, see $$log"; \
+	done; done; \
+	exit $$status
+endef
+
+.PHONY: flat-sta clock-tree flat-sta-bad clock-tree-bad sta-snap
+
+flat-sta:
+	$(call sta_all,flat-sta)
+
+flat-sta-%:
+	$(call sta_session,flat_sta,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+clock-tree:
+	$(call sta_all,clock-tree)
+
+clock-tree-%:
+	$(call sta_session,clock_tree,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+# Checks that must fail on a bad input
+# The flat run gets an SDC with 500 ps of setup uncertainty on clk_fab, as a period of 437.5 ps would.
+# The clock tree run gets a clk_clus skew limit of 5 ps, which no built tree meets.
+flat-sta-bad:
+	@echo "flat-sta-bad: flat_sta.tcl with tests/cases/flat_sta_bad.sdc, expected to fail"
+	@if $(MAKE) --no-print-directory flat-sta-func-slow STA_WORK=$(STA_WORK)/bad \
+	  STA_TOP_SDC_func=tests/cases/flat_sta_bad.sdc; then \
+	  echo "flat-sta-bad: the bad SDC passed" >&2; exit 1; fi
+	@grep "^flat_sta: func slow FAIL: setup" $(STA_WORK)/bad/flat_sta/func_slow.log \
+	  || { echo "flat-sta-bad: the run stopped without a setup verdict, see $(STA_WORK)/bad/flat_sta/func_slow.log" >&2; exit 1; }
+	@echo "flat-sta-bad: the bad SDC failed the check, as expected"
+
+clock-tree-bad:
+	@echo "clock-tree-bad: clock_tree.tcl with tests/cases/clock_tree_bad.mk, expected to fail"
+	@if $(MAKE) --no-print-directory -f Makefile -f tests/cases/clock_tree_bad.mk clock-tree-func-slow \
+	  STA_WORK=$(STA_WORK)/bad; then \
+	  echo "clock-tree-bad: the bad limits passed" >&2; exit 1; fi
+	@grep "^clock_tree: func slow FAIL: .*clk_clus[0-3] skew" $(STA_WORK)/bad/clock_tree/func_slow.log \
+	  || { echo "clock-tree-bad: the run stopped without a clk_clus skew verdict, see $(STA_WORK)/bad/clock_tree/func_slow.log" >&2; exit 1; }
+	@echo "clock-tree-bad: the bad limits failed the check, as expected"
+
+# Snapshot stand-ins: netlists and placement parasitics of the placed databases
+STA_SNAP_TOP_ODB ?= build/snap/kunzum_stm/3_place.odb
+STA_SNAP_PORT_ODB ?= build/snap/stm_port/4_cts.odb
+STA_PHYSICAL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+
+define sta_snap_tcl
+read_lef $(STA_PLATFORM)/lef/asap7_tech_1x_201209.lef
+$(foreach vt,R L SL,read_lef $(STA_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef
+)$(foreach lib,$(STA_LIBS_slow),read_liberty $(lib)
+)read_db $(1)
+write_verilog -remove_cells {$(STA_PHYSICAL_CELLS)} $(2).v
+source $(STA_PLATFORM)/setRC.tcl
+estimate_parasitics -placement -spef_file $(2).raw.spef
+endef
+
+# Signoff writes the parasitics of a flat layout that has slashes in its names with plain slashes and
+# '|' as the divider, so the estimate is put in that form.
+$(STA_SNAP):
+	mkdir -p $@
+
+sta-snap: | $(STA_SNAP)
+	$(file >$(STA_SNAP)/kunzum_stm.tcl,$(call sta_snap_tcl,$(STA_SNAP_TOP_ODB),$(STA_SNAP)/kunzum_stm))
+	$(file >$(STA_SNAP)/stm_port.tcl,$(call sta_snap_tcl,$(STA_SNAP_PORT_ODB),$(STA_SNAP)/stm_port))
+	@for level in kunzum_stm stm_port; do \
+	  echo "sta-snap: writing $(STA_SNAP)/$$level.v and $$level.spef, log $(STA_SNAP)/$$level.log"; \
+	  TMPDIR=/tmp openroad -no_init -no_splash -threads 1 -exit $(STA_SNAP)/$$level.tcl >$(STA_SNAP)/$$level.log 2>&1 \
+	    || { tail -20 $(STA_SNAP)/$$level.log; exit 1; }; \
+	  raw=$(STA_SNAP)/$$level.raw.spef; \
+	  if grep -q '\\/' $$raw; then \
+	    sed -e 's|\\/|/|g' -e '0,/^\*DIVIDER \//s//*DIVIDER |/' $$raw >$(STA_SNAP)/$$level.spef; \
+	  else \
+	    cp $$raw $(STA_SNAP)/$$level.spef; \
+	  fi; \
+	  rm $$raw; \
+	  grep -m1 DIVIDER $(STA_SNAP)/$$level.spef; \
+	done
