@@ -23,6 +23,7 @@ module kunzum_stm_tb;
   localparam int AUTO_MIXED = 2;
   localparam int AUTO_RANDOM = 3;
   localparam int AUTO_STAMPED = 4;
+  localparam int AUTO_SPLIT = 5;
 
   stm_model model = new();
 
@@ -72,6 +73,8 @@ module kunzum_stm_tb;
   int auto_kind [4] = '{default: 0};
   int auto_gap [4] = '{default: 0};
   int auto_next [4] = '{default: 0};
+  int auto_base = 0;
+  int split_writes [4][16] = '{default: '{default: 0}};
   int w_count [4] = '{default: 0};
   int aw_waits [4] = '{default: 0};
   int w_waits [4] = '{default: 0};
@@ -473,6 +476,12 @@ module kunzum_stm_tb;
       AUTO_WORKLOAD: begin
         r = make_write({4'(pick(0, 15)), 4'(id)}, channel_of(k, id, 0), PLAIN, 2, pick(0, 1));
       end
+      // One of four masters from auto_base, changing channel on every write
+      AUTO_SPLIT: begin
+        id = auto_base + pick(0, 3);
+        r = make_write({4'(pick(0, 15)), 4'(id)}, channel_of(k, id, split_writes[k][id] % 2), STAMPED, 3, 0);
+        split_writes[k][id]++;
+      end
       AUTO_STAMPED: begin
         ptype = chance(70) ? STAMPED : pick(0, 3);
         r = make_write({4'(pick(0, 15)), 4'(id)}, ptype == FLAG ? fresh_channel() : channel_of(k, id, pick(0, 2)),
@@ -616,9 +625,11 @@ module kunzum_stm_tb;
   // ATB sink
   always @(posedge atb_clk) begin : sink
     longint t;
+    longint stream_before;
     cfg_t c0;
     cfg_t c1;
     t = now_ps();
+    stream_before = model.nib_total;
     if (snap_ps != t) fail("atb", "atb_clk rose with no clk_fab edge");
     // Forget a beat that a fabric reset took away while atb_clk stood still
     if (t - atb_prev_ps > 2 * fab_period_ps + 2) begin
@@ -674,7 +685,8 @@ module kunzum_stm_tb;
         if (!atb_afvalid) fail("atb", "atb_afready high with no flush request, or for more than one clk_atb cycle");
         else begin
           if (t == flush_first_ps) fail("atb", "atb_afready in the cycle that first sampled atb_afvalid");
-          model.flush_ack(flush_first_ps);
+          // A beat taken at the edge that samples atb_afready high was sent after the acknowledge
+          model.flush_ack(flush_first_ps, stream_before);
           flush_done++;
           flush_first_ps = -1;
           flush_req = 0;
@@ -1048,14 +1060,16 @@ module kunzum_stm_tb;
   // Tests
 
   // Every packet type in both lanes and in 64 bits, channel and timestamp compression, FIXED, INCR and WRAP
-  // bursts, every SLVERR condition, response order and the four held responses, disabled masters and
-  // CTRL.ENABLE, the resync of a timestamped 64-bit write with a channel change (R1), and the round-robin
+  // bursts, every SLVERR condition, response order, the four held responses and the beats of a fifth burst,
+  // disabled masters and CTRL.ENABLE, the resync of a timestamped 64-bit write with a channel change (R1), and the round-robin
   // order of the top's arbiter
   task automatic test_directed();
     stm_request r;
     logic [39:0] a;
     int id;
     logic [39:0] base;
+    int previous;
+    longint beat_ps [8];
     configure(1, '1);
 
     progress("directed: packet types, lanes and channel compression");
@@ -1201,6 +1215,26 @@ module kunzum_stm_tb;
     if (model.held(3) < 4) fail("axi", $sformatf("port 3 holds %0d responses with bready low, four are allowed", model.held(3)));
     bready_mode[3] = 0;
     wait_quiet();
+
+    // The fifth burst cannot end while four responses wait, but its other beats are taken one in each
+    // clk_clus cycle, straight after the fourth burst's last beat
+    progress("directed: a fifth burst flows up to its last beat while four responses wait");
+    for (int k = 0; k < 4; k++) begin
+      bready_mode[k] = 2;
+      previous = w_count[k];
+      for (int i = 0; i < 3; i++) push(k, make_write(8'h50 + 8'(i), 16'h2620 + 16'(k), PLAIN, 2, 0));
+      push(k, make_burst(8'h53, address(16'h2624 + 16'(k), PLAIN, 0), 2, 0, 1));
+      push(k, make_burst(8'h54, address(16'h2628 + 16'(k), MARKED, 1), 2, 0, 3));
+      for (int b = 0; b < 8; b++) wait_beat(k, beat_ps[b]);
+      if (beat_ps[7] - beat_ps[4] != 3 * clus_period_ps[k])
+        fail("axi", $sformatf("port %0d: beats 1 to 3 of a fifth burst took %0d ps after the fourth burst ended, 3 clk_clus cycles are due",
+                              k, beat_ps[7] - beat_ps[4]));
+      fab_wait(40);
+      if (w_count[k] - previous != 8)
+        fail("axi", $sformatf("port %0d took %0d beats while four responses waited, 8 are due", k, w_count[k] - previous));
+      bready_mode[k] = 0;
+      wait_quiet(24);
+    end
 
     progress("directed: disabled masters and CTRL.ENABLE");
     apb_write(MASTER_EN0, ~(32'd1 << 2));
@@ -1368,7 +1402,8 @@ module kunzum_stm_tb;
 
   // Overflow and resync: resync after atb_ready was held low (R1), drop reports with an open word and with
   // writes in flight for every packet type (R2), back-to-back drops counted against OVF (R3), and overflow
-  // followed by silence and by a flush (R4), then drop reports, resync and flush on every master of every port
+  // followed by silence and by a flush (R4), then drop reports, resync and flush on every master of every port,
+  // and repeated drops and resyncs of every master under split packets
   task automatic test_overflow();
     int neighbour;
     int ptype;
@@ -1470,6 +1505,34 @@ module kunzum_stm_tb;
       model.decode(1);
       check_delivered(first, "overflow");
     end
+
+    // Each write below changes its master's channel and carries a timestamp of 6 nibbles or more, so
+    // the C16 and the packet do not fit one word together. The packer then takes two cycles a write, the
+    // crossing FIFO backs up, and every write waits in the encoder's skid register, the resync packet
+    // after a drop report included. Sixteen masters share the ATB, so each one's FIFO fills, drains
+    // below half while its words are discarded, takes a resync word and fills again, several times.
+    // The timestamp step is kept as small as that allows, because the rounds above leave little room
+    // below 2^40.
+    ts_step = 40'h00_0004_0001;
+    for (int r = 0; r < 4; r++) begin
+      progress($sformatf("overflow: masters %0d to %0d of every port with split packets", 4 * r, 4 * r + 3));
+      auto_base = 4 * r;
+      for (int k = 0; k < 4; k++) auto_kind[k] = AUTO_SPLIT;
+      fab_wait(700);
+      stop_traffic();
+      wait_quiet();
+      flush_and_wait();
+
+      // Check that every master traces again
+      first = model.entries.size();
+      for (int k = 0; k < 4; k++)
+        for (int id = 4 * r; id < 4 * r + 4; id++) push(k, make_write(id, channel_of(k, id, 2), STAMPED, 3, 0));
+      wait_quiet(24);
+      model.decode(1);
+      check_delivered(first, "overflow");
+    end
+    ts_step = 40'd1;
+
     for (int m = 0; m < 64; m++)
       if (model.ovf_by_master[m] == 0) fail("overflow", $sformatf("master %0d did not overflow", m));
 
@@ -1482,10 +1545,13 @@ module kunzum_stm_tb;
 
   // Backpressure and flush: random atb_ready, atb_afvalid at random times under traffic and idle, and
   // flushes while a write sits in the crossing FIFO or the partition pipeline, and on each port while a burst
-  // still waits in its crossing FIFO
+  // still waits in its crossing FIFO, with atb_ready high and low
   task automatic test_flush();
     longint t;
     int id;
+    int final_master;
+    int others;
+    int writes [16];
     configure(1, '1);
     for (int k = 0; k < 4; k++) begin
       auto_kind[k] = AUTO_MIXED;
@@ -1535,6 +1601,39 @@ module kunzum_stm_tb;
           push(k, make_write(id + 8 * (i % 2), channel_of(k, id + 8 * (i % 2), i / 2 % 2), STAMPED, 3, 0));
         wait_axi_idle();
         wait_until(last_w_ps + d * fab_period_ps);
+        flush_and_wait();
+        wait_quiet(24);
+      end
+    end
+
+    // Longer bursts with atb_ready low. Each master's FIFO at the top then holds two words or more, so a
+    // word that the partition leaves unswept stays open until that FIFO drains. The burst fills the
+    // crossing FIFO, and the request comes 8 to 10 cycles after the last W handshake, so that the last
+    // writes are old enough for the flush and still wait when the partition takes the request. They
+    // belong to final_master, which has more words than the seven other masters and is read last,
+    // after the cut. A burst moves the crossing FIFO pointers on by 25, so over sixteen bursts the last
+    // write takes every pointer value.
+    writes = '{default: 0};
+    for (int k = 0; k < 4; k++) begin
+      progress($sformatf("flush: port %0d with a full crossing FIFO and atb_ready low", k));
+      for (int r = 0; r < 16; r++) begin
+        final_master = (3 * r + k) % 16;
+        others = 0;
+        ready_mode = 2;
+        for (int i = 0; i < 25; i++) begin
+          if (i % 8 == 7 || i >= 21) id = final_master;
+          else begin
+            id = (final_master + 2 + 2 * (others % 7)) % 16;
+            others++;
+          end
+          push(k, make_write(id, channel_of(k, id, writes[id] % 2), STAMPED, 3, 0));
+          writes[id]++;
+        end
+        wait_axi_idle();
+        wait_until(last_w_ps + 6 * fab_period_ps);
+        flush_req = 1;
+        fab_wait(40);
+        ready_mode = 0;
         flush_and_wait();
         wait_quiet(24);
       end

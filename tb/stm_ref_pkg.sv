@@ -1303,9 +1303,9 @@ package stm_ref_pkg;
 
     // Flush
 
-    function void flush_ack(longint first_edge);
+    function void flush_ack(longint first_edge, longint nibbles);
       flush_edge.push_back(first_edge);
-      flush_nibbles.push_back(nib_total);
+      flush_nibbles.push_back(nibbles);
       flush_epoch.push_back(fab_epoch);
     endfunction
 
