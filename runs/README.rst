@@ -86,6 +86,22 @@ placed standard cells and taps, with the core utilization in parentheses.
      - not routed
      - not routed
      - 3,204 (57.2%)
+   * - `stm_port-9 <stm_port-9.rst>`_
+     - clock tree
+     - -0.038
+     - -0.396
+     - 0.012
+     - not routed
+     - not routed
+     - not measured
+   * - `stm_port-10 <stm_port-10.rst>`_
+     - GDS, sign-off
+     - -0.017
+     - -0.087
+     - 0.009 (shift -0.027)
+     - 0
+     - 0
+     - 3,428 (56.9%)
    * - `kunzum_stm-1 <kunzum_stm-1.rst>`_
      - detailed placement (pin access failed)
      - -0.003
