@@ -95,7 +95,7 @@ for each of the 64 cores, and each master gets 16 of its partition's 256 FIFO
 words.
 
 The first synthesis of the full RTL (run stm_port-1) gave 17,016 cells for the
-partition, and the current RTL gives 18,937 (run stm_port-8). About 190 flops
+partition, and the current RTL gives 18,705 (run stm_port-10). About 190 flops
 and their logic (the open word, channel, timestamp and state) belong to each
 master, roughly 800 cells. With 20 masters the partition would come to about
 22,000 cells, nearest the 24,000 of the estimate, but the four masters added
@@ -113,8 +113,8 @@ controls and the configuration copies.
      - Shape
    * - ``stm_port``
      - 24,000 cells, 3,900 um2 after scan and repair
-     - 116 x 58 um at 58% (6,700 um2); placed in run stm_port-8 as
-       110.16 x 54.0 um at 57.2%
+     - 116 x 58 um at 58% (6,700 um2); routed in run stm_port-10 as
+       114.48 x 56.16 um at 56.9%
    * - ``kunzum_stm`` own logic
      - 16,000 cells, 2,900 um2
      -
@@ -448,8 +448,25 @@ hold buffers on the clk_fab to clk_atb paths. The SRAM clock pins hang on the
 register tree. Hold buffers stay under 8% of standard-cell area in the
 partition and under 10% at the top, in both modes and at both corners.
 
-The clock trees are not built yet. The insertion, skew and hold-buffer figures
-come with the first routed run.
+The partition's trees are built by ``flow/stm_port/cts.tcl`` in one call of
+the tree builder, which traces each clock through its clock gates and
+balances the gated registers with the free ones. The clock wires are
+estimated on M4 and M5, where they route. Listing each gate's net as a tree
+of its own left the free clk_clus registers 21 ps ahead of the gated FIFO
+entries (run stm_port-9), and the port budgets, which count from the mean
+arrival, lost that much. The stage reports each clock's arrival by branch.
+After routing, the free clk_fab branch and the gated word branches lie up to
+58 ps apart with extracted wires (run stm_port-10), which the next partition
+run balances with extracted parasitics.
+
+The partition's outline is sized for its final cells. Placement repair, the
+trees and hold repair added 9% to the scan netlist's area (run stm_port-9), so
+the core is that area times 1.10 over 0.58.
+
+``make clock-tree`` measures insertion and skew of every clock through both
+levels from the sign-off runs' netlists and parasitics, and ``make
+port-measure`` and ``make top-measure`` give the hold buffers of each level by
+cause.
 
 IR drop
 -------
