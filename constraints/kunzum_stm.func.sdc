@@ -29,9 +29,14 @@ set_clock_uncertainty -setup 150 [get_clocks clk_apb]
 set_clock_uncertainty -hold 8 [get_clocks clk_apb]
 
 # Functional mode
-# Scan is off in this mode, so the clock muxes pass the functional clocks.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Scan is off in this mode, so the clock muxes pass the functional clocks. The flow, which sets
+# TOP_FLOW, leaves both controls free: neither buffer_ports nor repair_design buffers a constant net,
+# and scan_en alone reaches every scan flop. Shift paths then get hold repair there as well.
+if {![info exists ::env(TOP_FLOW)]} {
+  # Scan off
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Partition outputs tied low
 # The partition answers OKAY or SLVERR only and numbers 16 masters, so axi_bresp[0] and

@@ -25,6 +25,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(TOP_VERILOG)
 export SDC_FILE = $(TOP_ROOT)/constraints/kunzum_stm.func.sdc
+# SDC_FILE is gone after the clock tree stage, so the hooks read the constraints from here
+export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 export SYNTH_HIER_SEPARATOR = /
 export ADDER_MAP_FILE =
@@ -38,6 +40,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -46,10 +49,42 @@ export PLACE_DENSITY = 0.60
 export ENABLE_DPO = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 8
 
 # Repair
-export HOLD_SLACK_MARGIN = 20
+# At 20 ps the hold margin took in 3,080 of the 4,560 scan hops at the fast corner, each of which
+# then got a buffer; 10 ps leaves 294.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # Static drop estimate, per partition until its own run gives a figure
 export TOP_PORT_POWER_MW ?= 30
+
+# Clock tree
+# Clock nets route from M5 up, clear of the SRAM pins' M4, and the tree is estimated on M5.
+export MIN_CLK_ROUTING_LAYER = M5
+# The trees are SLVT throughout, to keep clk_atb, which comes through the divider, under its limit.
+export TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export TOP_CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export TOP_CTS_PORT_BUFFER = BUFx24_ASAP7_75t_SL
+export TOP_CTS_SIDE_BUFFER = BUFx8_ASAP7_75t_SL
+export TOP_CTS_SCAN_BUFFER = BUFx4_ASAP7_75t_SL
+export TOP_CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+export TOP_CTS_MAX_DELAY_BUFFERS = 40
+export TOP_CTS_LEAF_MARGIN = 45
+export TOP_CTS_CLUSTER_SIZE = 24
+export TOP_CTS_CLUSTER_DIAMETER = 50
+export TOP_CTS_FAB_LIMIT = 595
+export TOP_CTS_ATB_LIMIT = 420
+export TOP_CTS_ATB_WINDOW = 50
+export TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/kunzum_stm.shift.sdc
+
+# Final
+# The M8 and M9 straps get the extraction rules' resistance, which the platform leaves out.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+# The partition's layout joins the GDS once its own final stage has written it; until then its cell stays
+# empty, like the SRAMs', whose platform GDS has no layout.
+TOP_PORT_GDS = $(TOP_ROOT)/build/stm_port/results/asap7/stm_port/base/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(TOP_PORT_GDS))
+export GDS_ALLOW_EMPTY = fakeregfile.*$(if $(wildcard $(TOP_PORT_GDS)),,|stm_port)

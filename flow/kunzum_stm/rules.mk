@@ -32,18 +32,23 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 define top-run
 	rm -f $(2)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/$(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
-	  TOP_OUTPUT=$(abspath $(2))
+	  TOP_OUTPUT=$(abspath $(2)) $(3)
 	test -s $(2)
 endef
+
+# Settings of config.mk by stage: synthesis and the stages after it up to placement read the part above
+# the clock tree, and each later stage its own section
+TOP_CONFIG := $(TOP_FLOW_DIR)/config.mk
+top-config = awk -v want='$(1)' 'BEGIN {name = "Synthesis"} /^\# (Clock tree|Final)$$/ {name = substr($$0, 3)} name == want' $(TOP_CONFIG)
 
 # Write a stage stamp, touched only when the content of its inputs or settings changes
 define top-stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@{ md5sum $(1); echo '$(2)'; $(if $(3),$(call top-config,$(3));) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "top: $(@F) changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-grt top-early top-force
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-early top-force
 top-force:
 
 # Figures and pictures of a stage
@@ -53,10 +58,10 @@ $(TOP_STAMPS)/report.md5: top-force
 
 # Synthesis, partitions and SRAMs as black boxes
 # The constraints enter at the database step only, so a change to them skips Yosys.
-TOP_SYNTH_INPUTS = design.json designs/stm_port.json $(TOP_VERILOG) $(TOP_FLOW_DIR)/config.mk \
+TOP_SYNTH_INPUTS = design.json designs/stm_port.json $(TOP_VERILOG) \
   $(addprefix $(TOP_PORT_VIEWS)/,stm_port.lef stm_port_slow.lib stm_port_fast.lib)
 $(TOP_STAMPS)/synth.md5: top-force | $(TOP_VIEW_GOAL)
-	$(call top-stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
+	$(call top-stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE),Synthesis)
 $(TOP_STAMPS)/sdc.md5: top-force
 	$(call top-stamp,constraints/kunzum_stm.func.sdc,)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5 $(TOP_STAMPS)/sdc.md5
@@ -69,7 +74,7 @@ top-synth: $(TOP_WORK)/reports/synth.txt
 
 # Floorplan, macros, pins and power grid
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.md5 $(TOP_STAMPS)/sdc.md5 $(TOP_RESULTS)/1_2_yosys.v \
-  $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macros.tcl pdn.tcl config.mk)
+  $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl
 $(TOP_STAMPS)/floorplan.md5: $(TOP_RESULTS)/1_synth.odb top-force
 	$(call top-stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_SRAM_ARRANGEMENT))
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
@@ -77,7 +82,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.md5 $(TOP_FLOW_DIR)/config.mk
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.md5 $(TOP_FLOW_DIR)/scan_stitch.tcl
 $(TOP_STAMPS)/place.md5: $(TOP_RESULTS)/2_floorplan.odb top-force
 	$(call top-stamp,$(TOP_PLACE_INPUTS),)
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.md5
@@ -93,6 +98,41 @@ $(TOP_STAMPS)/grt.md5: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/reports/place.txt 
 $(TOP_WORK)/reports/grt.txt: $(TOP_STAMPS)/grt.md5
 	$(call top-run,grt.tcl,$@)
 top-grt: $(TOP_WORK)/reports/grt.txt
+
+# Scan chains, clock trees, and setup and hold repair against them
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.md5 $(addprefix $(TOP_FLOW_DIR)/,cts.tcl cts_mode.tcl clock_figures.tcl \
+  clock_edits.tcl clock_report.tcl) constraints/kunzum_stm.shift.sdc
+$(TOP_STAMPS)/cts.md5: $(TOP_RESULTS)/3_place.odb top-force
+	$(call top-stamp,$(TOP_CTS_INPUTS),,Clock tree)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.md5
+	rm -f $(TOP_WORK)/reports/cts.clocks.txt
+	$(call top-run,cts.tcl,$(TOP_RESULTS)/4_2_cts.odb)
+	$(call top-run,cts_mode.tcl,$(TOP_RESULTS)/4_3_cts.odb,TOP_REPAIR_MODE=shift TOP_REPAIR_INPUT=4_2_cts.odb)
+	$(call top-run,cts_mode.tcl,$(TOP_RESULTS)/4_4_cts.odb,TOP_REPAIR_MODE=hold TOP_REPAIR_INPUT=4_3_cts.odb CORNERS=fast)
+	$(call top-run,cts_mode.tcl,$@,TOP_REPAIR_MODE=func TOP_REPAIR_INPUT=4_4_cts.odb)
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Global and detailed route with the flow's own repair and antenna steps
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.md5
+$(TOP_STAMPS)/route.md5: $(TOP_RESULTS)/4_cts.odb top-force
+	$(call top-stamp,$(TOP_ROUTE_INPUTS),)
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.md5
+	$(TOP_ORFS) do-route
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# Fill, extraction, the final figures and the GDS
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.md5 $(TOP_FLOW_DIR)/final_rc.tcl
+$(TOP_STAMPS)/final.md5: $(TOP_RESULTS)/5_route.odb top-force
+	$(call top-stamp,$(TOP_FINAL_INPUTS),,Final)
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.md5
+	$(TOP_ORFS) do-finish do-gds
+# Figures one corner at a time, because with both loaded the timer mixes the corners in clk_atb's latency
+$(TOP_WORK)/reports/final.txt: $(TOP_RESULTS)/6_final.gds $(addprefix $(TOP_FLOW_DIR)/,final_figures.tcl clock_report.tcl)
+	rm -f $(TOP_WORK)/reports/final.clocks.txt
+	$(call top-run,final_figures.tcl,$(TOP_WORK)/reports/final.slow.txt,CORNERS=slow)
+	$(call top-run,final_figures.tcl,$(TOP_WORK)/reports/final.fast.txt,CORNERS=fast)
+	cat $(TOP_WORK)/reports/final.slow.txt $(TOP_WORK)/reports/final.fast.txt > $@
+top-final: $(TOP_WORK)/reports/final.txt
 
 # Constraints and taps on the placed top
 top-early: $(TOP_RESULTS)/3_place.odb
