@@ -124,3 +124,8 @@ reason = "The partition numbers 16 masters, so the top bit of the master number 
 what = "constant_output"
 names = ["pkt_word[126]", "pkt_word[127]"]
 reason = "Bits 127:126 of a word are zero by the word format."
+
+# Views of the partition, committed for the top's CI synthesis
+[[rebuilt]]
+committed = "views/stm_port/*"
+built = "build/stm_port/views/*"

@@ -630,7 +630,9 @@ module kunzum_stm_tb;
     cfg_t c1;
     t = now_ps();
     stream_before = model.nib_total;
-    if (snap_ps != t) fail("atb", "atb_clk rose with no clk_fab edge");
+    // Skip this check before the first fabric reset, because the divider powers up at random and
+    // can raise atb_clk at time 0
+    if (model.fab_epoch > 0 && snap_ps != t) fail("atb", "atb_clk rose with no clk_fab edge");
     // Forget a beat that a fabric reset took away while atb_clk stood still
     if (t - atb_prev_ps > 2 * fab_period_ps + 2) begin
       atb_holding = 0;

@@ -143,4 +143,9 @@ top-early: $(TOP_RESULTS)/3_place.odb
 top-early-synth: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/kunzum_stm.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_SCRATCH)/early_synth -j $(TOP_CORES)
 
-CI_TARGETS += top-early-synth
+# CI reads the partition's committed views, since it does not route the partition
+.PHONY: ci-top-early-synth
+ci-top-early-synth:
+	$(MAKE) --no-print-directory top-early-synth TOP_PORT_VIEWS=views/stm_port
+
+CI_TARGETS += ci-top-early-synth

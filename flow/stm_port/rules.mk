@@ -154,6 +154,13 @@ $(PORT_STAMPS)/views.done: $(PORT_STAMPS)/views.sha $(PORT_STAMPS)/final.done
 	done
 	cp $< $@
 
+# Committed copies of the views, which CI's top synthesis reads and the
+# sign-off check rebuilt compares with the built ones
+.PHONY: port-views-commit
+port-views-commit: port-views
+	mkdir -p views/stm_port
+	cp $(addprefix $(PORT_VIEWS)/,stm_port.lef stm_port_slow.lib stm_port_fast.lib stm_port_typical.lib) views/stm_port/
+
 # Picture of the placed partition, cells filled by Vt
 port-image: port-place
 	rm -f $(PORT_RESULTS)/3_place.odb.def
