@@ -142,6 +142,20 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - not routed
      - 3,287 (42.1% of the top region)
+   * - `kunzum_stm-6 <kunzum_stm-6.rst>`_
+     - detailed route, stopped
+     - 0.001
+     - 0.000
+     - 0.005
+     - 0
+     - 40 (router)
+     - not measured
+
+From stm_port-10 on, a partition row that reached GDS gives the sign-off
+run's figures: setup WNS and TNS in the functional mode at the slow corner,
+and the worst functional hold at the fast corner with the shift mode's in
+parentheses. kunzum_stm-6 gives the flow's own figures after the clock tree,
+with placement parasitics.
 
 The figures of stm_port-1 were read with the constraints as corrected after
 that run. stm_port-2 repeated it with the outline sized for 58% and drivers on
