@@ -33,8 +33,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_apb]
 # TOP_FLOW, leaves both controls free: neither buffer_ports nor repair_design buffers a constant net,
 # and scan_en alone reaches every scan flop. Shift paths then get hold repair there as well.
 if {![info exists ::env(TOP_FLOW)]} {
-  # Scan off
+  # The clock muxes select the functional clocks
   set_case_analysis 0 [get_ports scan_mode]
+  # Every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -26,9 +26,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "stm_port"
-lef = "build/stm_port/views/stm_port.lef"
+lef = "views/stm_port/stm_port.lef"
 gds = "build/stm_port/results/asap7/stm_port/base/6_final.gds"
-lib = { slow = "build/stm_port/views/stm_port_slow.lib", typical = "build/stm_port/views/stm_port_typical.lib", fast = "build/stm_port/views/stm_port_fast.lib" }
+lib = { slow = "views/stm_port/stm_port_slow.lib", typical = "views/stm_port/stm_port_typical.lib", fast = "views/stm_port/stm_port_fast.lib" }
 
 # Configuration image handshake
 [[crossing]]
