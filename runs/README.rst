@@ -150,11 +150,19 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 40 (router)
      - not measured
+   * - `kunzum_stm-7 <kunzum_stm-7.rst>`_
+     - detailed route
+     - 0.001
+     - 0.000
+     - 0.006
+     - 0
+     - 0 (router)
+     - not measured
 
 From stm_port-10 on, a partition row that reached GDS gives the sign-off
 run's figures: setup WNS and TNS in the functional mode at the slow corner,
 and the worst functional hold at the fast corner with the shift mode's in
-parentheses. kunzum_stm-6 gives the flow's own figures after the clock tree,
+parentheses. kunzum_stm-6 and kunzum_stm-7 give the flow's own figures after the clock tree,
 with placement parasitics.
 
 The figures of stm_port-1 were read with the constraints as corrected after

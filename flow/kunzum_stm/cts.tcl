@@ -15,7 +15,8 @@ set port_insertion {}
 foreach corner $::env(CORNERS) {
   dict set port_insertion $corner [expr {([view_insertion $corner min] + [view_insertion $corner max]) / 2.0}]
 }
-puts "cts: partition clk_fab insertion from its views, slow [dict get $port_insertion slow] ps, fast [dict get $port_insertion fast] ps"
+puts [format "cts: partition clk_fab insertion from its views, %.1f ps slow, %.1f ps fast" \
+  [dict get $port_insertion slow] [dict get $port_insertion fast]]
 
 # Find the roots and the divider
 set fab_root [output_net [find_inst u_fab_mux/u_cell]]
@@ -151,7 +152,6 @@ proc remove_idle_buffers {} {
 # their own, delayed to the gated ones below.
 set atb_gate [find_inst u_atb_master/u_out_gate/u_icg]
 set atb_ungated {}
-set atb_clock_iterms {}
 foreach pin [register_clock_pins clk_atb] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[gate_behind $iterm] ne $atb_gate} {
@@ -344,8 +344,7 @@ if {$atb_aim - $atb_half < [top_mean] - $window} {
 }
 delay_to_aim $divider_clocks $atb_aim atb_mean "clk_atb mean"
 
-
-# Drive each partition's clk_clus pin from a buffer at its mux
+# Drive each partition's clk_clus pin from a buffer beside it
 foreach index {0 1 2 3} {
   set mux [find_inst u_clus_mux$index/u_cell]
   set net [output_net $mux]

@@ -53,6 +53,12 @@ set height [expr {max($height, $height_min)}]
 # Snap to whole sites and rows on the M4 and M5 track pitch
 set width [expr {ceil($width / 0.432) * 0.432}]
 set height [expr {ceil($height / 2.16) * 2.16}]
+
+# Keep the east edge 1 um clear of the last M5 strap of the grid (0.3 um plus a multiple of 5.4 um,
+# pdn.tcl), whose vias down to the M2 rails otherwise crowd the ATB pins on M4 at that edge
+while {fmod($width - 0.3, 5.4) < 1.0} {
+  set width [expr {$width + 0.432}]
+}
 set utilization [expr {100.0 * ($sram_area + $cell_area) / ($width * $height - $port_area)}]
 puts [format "outline: die %.3f x %.3f um, top region utilization %.1f%%" $width $height $utilization]
 
