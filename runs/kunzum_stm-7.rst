@@ -61,11 +61,33 @@ Results
      - 40, stopped
      - 0
 
+Measured on the final database
+------------------------------
+
+``make top-measure`` on ``6_final.odb`` with the flow's extracted parasitics:
+
+.. code-block:: text
+
+   MISS  utilization 46.7% (cells, taps and macros over 18438 um2 of core less the partitions), 5.3 points below the target of 52%
+   MISS  u_bank0/u_sram1/u_macro    north core edge    23.970  ...  plain, over 10.0 um   (6 such channels)
+   ok    SLVT share 15.4% of 27653 cells, limit 32%
+   2565 hold buffers (instances hold*), 258.5 um2 of 3928.9 um2 of standard cells
+     func  fast worst hold slack  -119.16 ps
+     shift fast worst hold slack   -27.20 ps
+   ok    hold buffers 6.58% of standard-cell area, limit under 10%
+
+By cause, the hold buffers are 0.05% of the cell area on clk_fab to clk_atb
+paths, 1.02% at SRAM pins, 1.09% on scan chains, 3.98% at the partition
+ports and 0.44% elsewhere. The six plain channels over 10 um are the empty
+strips between the outer SRAM pairs and the north and south core edges. The
+hold miss of 119 ps at the fast corner appears only with extracted wires,
+and its paths were not read before this record was written.
+
 Not checked
 -----------
 
 The clock and timing figures are the flow's own, with placement parasitics
 and the partition's insertion from its timing view. The top's whole sign-off
-run, its flat timing with both levels' extracted parasitics, the clock
+run (GDS written, 79 MB), its flat timing with both levels' extracted parasitics, the clock
 measurement on extracted layouts, the top's hold-buffer split and the top's
 scan shift simulation were not run on this database.
