@@ -199,7 +199,18 @@ module stm_atb_master
   // edge when the divider is neither cleared nor in its high phase.
   assign clk_atb_rises = !atb_clear && !atb_phase;
 
-  assert property (@(posedge clk_fab) !(!enable && enable_next && (valid_q || afready_q || clk_atb_rises)));
+  // Judge the rising enable only once the clk_atb flops have seen their reset, because they power
+  // up at random and clk_atb stops while the divider is cleared. Synthesis drops the flop with the
+  // assertion.
+  logic atb_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_atb) begin
+    if (!atb_rst_n) begin
+      atb_reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_fab) !(atb_reset_seen && !enable && enable_next && (valid_q || afready_q || clk_atb_rises)));
   assert property (@(posedge clk_fab) !(enable && !enable_next && clk_atb_rises));
 
   // Collect the partitions, record the FIFOs, drain them and cut the stream
@@ -207,7 +218,7 @@ module stm_atb_master
     state_next = state;
     case (state)
       FLUSH_IDLE: begin
-        if (afvalid_q && done_q == '0) begin
+        if (afvalid_q && enable && done_q == '0) begin
           state_next = FLUSH_REQUEST;
         end
       end

@@ -128,8 +128,18 @@ module stm_fifo_ctrl
     read_marker = |lone_marker;
   end
 
+  // Judge only after rst_n has been low at an edge, because the reset register stage that
+  // drives it powers up at random. Synthesis drops the flop with the assertion.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A grant always finds a stored word or a pending marker
-  assert property (@(posedge clk) !(rst_n && |(lone_marker & ~marker)));
+  assert property (@(posedge clk) !(reset_seen && rst_n && |(lone_marker & ~marker)));
 
   // Update pointers, counts and requests
   always_ff @(posedge clk) begin

@@ -138,8 +138,18 @@ module stm_stream_packer
     beat_bytes = emit_full ? 4'hF : 4'((fill[4:0] - 5'd1) >> 1);
   end
 
+  // Judge only after rst_n has been low at an edge, because the reset register stage that
+  // drives it powers up at random. Synthesis drops the flop with the assertion.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The credits keep every granted chunk within the queue
-  assert property (@(posedge clk) !(rst_n && chunk_valid && !take && queue_used == 3'(PACK_QUEUE)));
+  assert property (@(posedge clk) !(reset_seen && rst_n && chunk_valid && !take && queue_used == 3'(PACK_QUEUE)));
 
   // Move the queue pointers
   always_ff @(posedge clk) begin

@@ -1011,6 +1011,13 @@ module kunzum_stm_tb;
     ts_value = {8'h00, 32'(random32() >> 4)};
     progress($sformatf("test %s, seed %0d, clk_fab %0.4f ns", test, seed, period_ns));
 
+    // Let the clocks run for a few fabric cycles before the first reset, as after power-up. The
+    // flops start at random in gate-level simulation, and clk_atb stops while the fabric reset
+    // holds the divider clear: in a two-state simulation the clk_atb reset synchronizer is then
+    // cleared only by a falling edge of its asynchronous input, which these cycles provide. No
+    // output is judged before the reset.
+    delay_ps(12 * fab_period_ps);
+
     // Assert every reset, hold each past its minimum length, release in a random order
     #0.2;
     fab_rst_n = 1'b0;
