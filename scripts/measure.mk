@@ -8,17 +8,19 @@ PORT_IR_REPORT ?= build/signoff/stm_port/report.json
 TOP_IR_REPORT ?= build/signoff/kunzum_stm/report.json
 MEASURE_TIMEOUT ?= 900
 
-# One measurement script in a one-thread OpenROAD session: level, database, script
-measure_run = MEASURE_LEVEL=$(1) MEASURE_ODB=$(2) MEASURE_SPEF=$(wildcard $(basename $(2)).spef) \
+# One measurement script in a one-thread OpenROAD session: level, database, script, corner
+measure_run = MEASURE_LEVEL=$(1) MEASURE_CORNER=$(4) MEASURE_ODB=$(2) MEASURE_SPEF=$(wildcard $(basename $(2)).spef) \
   MEASURE_VIEWS=$(TOP_MEASURE_VIEWS) MEASURE_WORK=$(MEASURE_WORK) \
   timeout $(MEASURE_TIMEOUT) openroad -threads 1 -no_init -no_splash -exit scripts/measure_$(3).tcl
 
 # Every measurement of a level, each run even when an earlier one fails: level, database, scripts
+# A script named script:corner runs in a session with that corner alone.
 define measure_level
 	@failed=""; \
 	for check in $(3); do \
-	  echo "$(1): measure_$$check on $(2)"; \
-	  $(call measure_run,$(1),$(2),$$check) || failed="$$failed $$check"; \
+	  script=$${check%%:*}; corner=$${check#$$script}; corner=$${corner#:}; \
+	  echo "$(1): measure_$$script$${corner:+ at the $$corner corner} on $(2)"; \
+	  $(call measure_run,$(1),$(2),$$script,$$corner) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed" >&2; exit 1; fi; \
 	echo "$(1): $(words $(3)) measurements passed"
@@ -43,10 +45,10 @@ measure_case = SOURCE_ODB=$(2) CASE_ODB=$(3) timeout $(MEASURE_TIMEOUT) \
 .PHONY: measure-utilization-bad measure-channels-bad measure-slvt-bad measure-hold-bad measure-ir-bad
 
 port-measure:
-	$(call measure_level,stm_port,$(PORT_MEASURE_ODB),utilization slvt hold)
+	$(call measure_level,stm_port,$(PORT_MEASURE_ODB),utilization slvt hold:slow hold:fast)
 
 top-measure:
-	$(call measure_level,kunzum_stm,$(TOP_MEASURE_ODB),utilization channels slvt hold)
+	$(call measure_level,kunzum_stm,$(TOP_MEASURE_ODB),utilization channels slvt hold:slow hold:fast)
 
 ir-measure:
 	$(PYTHON_EXE) scripts/measure_ir.py --port $(PORT_IR_REPORT) --top $(TOP_IR_REPORT)
@@ -71,7 +73,7 @@ measure-slvt-bad:
 
 measure-hold-bad:
 	$(call measure_case,hold,$(PORT_MEASURE_ODB),$(MEASURE_WORK)/cases/hold_bad.odb)
-	$(call measure_expect,$(call measure_run,stm_port,$(MEASURE_WORK)/cases/hold_bad.odb,hold),1,MISS  hold buffers)
+	$(call measure_expect,$(call measure_run,stm_port,$(MEASURE_WORK)/cases/hold_bad.odb,hold,fast),1,MISS  hold buffers)
 
 measure-ir-bad:
 	$(call measure_expect,$(PYTHON_EXE) scripts/measure_ir.py --port tests/cases/measure_ir_stm_port.json \

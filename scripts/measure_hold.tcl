@@ -144,12 +144,18 @@ proc main {} {
   say [format "  %d hold buffers (instances hold*), %.1f um2 of %.1f um2 of standard cells" \
     [llength $buffers] $total_area $cell_area]
 
-  # Read the Liberty of both corners
-  set log [file join $work $::measure::level.liberty.log]
-  say "  reading the Liberty of both corners, messages in $log"
-  define_corners slow fast
+  # Read the Liberty of one corner
+  # With both corners in one session the timer gives clk_atb the slow corner's latency up to the
+  # divider at the fast corner too, which shows hold misses that the layout does not have.
+  set corner [setting MEASURE_CORNER]
+  if {$corner ni {slow fast}} {
+    error "MEASURE_CORNER is $corner, not slow or fast"
+  }
+  set log [file join $work $::measure::level.$corner.liberty.log]
+  say "  reading the Liberty of the $corner corner, messages in $log"
+  define_corners $corner
   sta::redirect_file_begin $log
-  foreach corner {slow fast} {
+  foreach corner [list $corner] {
     foreach file [libraries $corner] {
       if {![file isfile $file]} {
         sta::redirect_file_end
@@ -180,7 +186,7 @@ proc main {} {
   }
   if {$routed && $::measure::spef eq ""} {
     say "  extracting parasitics of the routed database"
-    set ::measure::spef [file join $work $::measure::level.spef]
+    set ::measure::spef [file join $work $::measure::level.$corner.spef]
     file delete -force $::measure::spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [setting FLOW_HOME]/platforms/asap7/rcx_patterns.rules
@@ -229,7 +235,7 @@ proc main {} {
         incr timed
       }
     }
-    foreach corner {slow fast} {
+    foreach corner [list $corner] {
       set worst [worst_slack -min -scene $corner]
       say [format "    %-5s %-4s worst hold slack %8.2f ps, %d of %d hold buffers on paths timed in this mode" \
         $mode $corner $worst $timed [llength $buffers]]
