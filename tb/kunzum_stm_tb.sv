@@ -1561,6 +1561,7 @@ module kunzum_stm_tb;
     int final_master;
     int others;
     int writes [16];
+    int burst_lengths [3] = '{25, 27, 29};
     configure(1, '1);
     for (int k = 0; k < 4; k++) begin
       auto_kind[k] = AUTO_MIXED;
@@ -1620,31 +1621,36 @@ module kunzum_stm_tb;
     // crossing FIFO, and the request comes 8 to 10 cycles after the last W handshake, so that the last
     // writes are old enough for the flush and still wait when the partition takes the request. They
     // belong to final_master, which has more words than the seven other masters and is read last,
-    // after the cut. A burst moves the crossing FIFO pointers on by 25, so over sixteen bursts the last
-    // write takes every pointer value.
+    // after the cut. A burst of 25 writes moves the crossing FIFO pointers on by 25, so over sixteen
+    // bursts the last write takes every pointer value. The partition takes the request with one or two
+    // of these writes still waiting, as the clk_atb phase falls, and a stale flush target shows only
+    // with two. Bursts of 27 and 29 writes therefore repeat every pointer value at other phases.
     writes = '{default: 0};
-    for (int k = 0; k < 4; k++) begin
-      progress($sformatf("flush: port %0d with a full crossing FIFO and atb_ready low", k));
-      for (int r = 0; r < 16; r++) begin
-        final_master = (3 * r + k) % 16;
-        others = 0;
-        ready_mode = 2;
-        for (int i = 0; i < 25; i++) begin
-          if (i % 8 == 7 || i >= 21) id = final_master;
-          else begin
-            id = (final_master + 2 + 2 * (others % 7)) % 16;
-            others++;
+    foreach (burst_lengths[pass]) begin
+      for (int k = 0; k < 4; k++) begin
+        progress($sformatf("flush: port %0d with a full crossing FIFO, atb_ready low and bursts of %0d",
+                           k, burst_lengths[pass]));
+        for (int r = 0; r < 16; r++) begin
+          final_master = (3 * r + k) % 16;
+          others = 0;
+          ready_mode = 2;
+          for (int i = 0; i < burst_lengths[pass]; i++) begin
+            if (i % 8 == 7 || i >= burst_lengths[pass] - 4) id = final_master;
+            else begin
+              id = (final_master + 2 + 2 * (others % 7)) % 16;
+              others++;
+            end
+            push(k, make_write(id, channel_of(k, id, writes[id] % 2), STAMPED, 3, 0));
+            writes[id]++;
           end
-          push(k, make_write(id, channel_of(k, id, writes[id] % 2), STAMPED, 3, 0));
-          writes[id]++;
+          wait_axi_idle();
+          wait_until(last_w_ps + 6 * fab_period_ps);
+          flush_req = 1;
+          fab_wait(40);
+          ready_mode = 0;
+          flush_and_wait();
+          wait_quiet(24);
         end
-        wait_axi_idle();
-        wait_until(last_w_ps + 6 * fab_period_ps);
-        flush_req = 1;
-        fab_wait(40);
-        ready_mode = 0;
-        flush_and_wait();
-        wait_quiet(24);
       end
     end
     ts_step = 40'd1;
@@ -1839,9 +1845,10 @@ module kunzum_stm_tb;
     configure(1, '1);
   endtask
 
-  // Each reset alone in mid-traffic (R10, R11), with an access in the first cycle after it ends, and the
-  // atb_id of the ASYNC after a fabric reset
+  // Each reset alone in mid-traffic (R10, R11), with an access in the first cycle after it ends, the
+  // atb_id of the ASYNC after a fabric reset, and the channel and timestamp state that a fabric reset clears
   task automatic test_reset_alone();
+    int first;
     configure(1, '1);
     for (int k = 0; k < 4; k++) begin
       auto_kind[k] = AUTO_MIXED;
@@ -1891,6 +1898,24 @@ module kunzum_stm_tb;
       wait_async();
       fab_wait(100);
     end
+
+    // The fabric reset clears every master's channel and timestamp, so a write on the channel that
+    // its master used before the reset still carries a C16 and all 10 timestamp nibbles
+    progress("reset: every master on one channel across fab_rst_n");
+    stop_traffic();
+    wait_quiet();
+    first = model.entries.size();
+    for (int k = 0; k < 4; k++)
+      for (int id = 0; id < 16; id++) push(k, make_write(id, channel_of(k, id, 1), STAMPED, 3, 0));
+    wait_quiet(24);
+    off_edge();
+    fab_reset_pulse(fab_min_ps());
+    wait_async();
+    for (int k = 0; k < 4; k++)
+      for (int id = 0; id < 16; id++) push(k, make_write(id, channel_of(k, id, 1), STAMPED, 3, 0));
+    wait_quiet(24);
+    model.decode(1);
+    check_delivered(first, "reset");
   endtask
 
   // Resets together and at their minimum lengths from random traffic states, and swept cycle by cycle over
