@@ -66,6 +66,8 @@ module stm_atb_master
   logic             enable_next;
   logic             clk_atb_rises;
 
+  // Keep the state register as written, so that its bits keep their names in the netlist
+  (* fsm_encoding = "none" *)
   flush_state_t     state;
   flush_state_t     state_next;
   logic [PORTS-1:0] done_q;
