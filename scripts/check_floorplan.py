@@ -30,7 +30,7 @@ LEVELS = {
     "kunzum_stm": {
         "utilization": 52.0,
         "utilization_keys": ["TOP_UTILIZATION", "CORE_UTILIZATION"],
-        "growth_key": None,
+        "growth_key": "TOP_GROWTH",
         "aspect": 2.0 / 3.0,
         "aspect_keys": ["TOP_ASPECT"],
         "max_layer": "M7",

@@ -35,6 +35,9 @@ export SYNTH_ARGS = -noabc
 # Floorplan
 export TOP_SRAM_ARRANGEMENT ?= row
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+# The routed top of run kunzum_stm-7 held 1.37 times the synthesized cell area (3,006 to 4,116 um2
+# with taps), which is what the outline sizes for
+export TOP_GROWTH = 1.37
 export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -53,6 +56,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # Repair
+# Routed wires raised slew on the long configuration-copy nets past the 0.32 ns limit on 49 pins
+# (run kunzum_stm-10), so repair_design aims 20% below it.
+export SLEW_MARGIN = 20
 # At 20 ps the hold margin took in 3,080 of the 4,560 scan hops at the fast corner, each of which
 # then got a buffer; 10 ps leaves 294.
 export HOLD_SLACK_MARGIN = 10
@@ -79,6 +85,7 @@ export TOP_CTS_FAB_LIMIT = 595
 export TOP_CTS_ATB_LIMIT = 420
 export TOP_CTS_ATB_WINDOW = 50
 export TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/kunzum_stm.shift.sdc
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 
 # Final
 # The M8 and M9 straps get the extraction rules' resistance, which the platform leaves out.

@@ -85,6 +85,14 @@ proc place_sram {name x y orientation edge} {
 # Each partition's four macros are two back-to-back pairs at its height, every pin edge on a channel
 # of cells that opens onto the logic column. In a stack the pairs lie rotated, pins north and
 # south; in a row they stand upright, pins west and east.
+set lowest 1e9
+set highest 0.0
+foreach partition $partitions {
+  set box [[$block findInst $partition] getBBox]
+  set lowest [expr {min($lowest, double([$box yMin]) / $dbu)}]
+  set highest [expr {max($highest, double([$box yMax]) / $dbu)}]
+}
+
 foreach partition $partitions {
   set cluster [lsearch $partitions $partition]
   set box [[$block findInst $partition] getBBox]
@@ -103,6 +111,13 @@ foreach partition $partitions {
   } else {
     set x [expr {$die_width - 5.4 - 10.0 - 4 * $sram_width}]
     set y [expr {$bottom + ($band - $sram_height) / 2.0}]
+
+    # Push the outer rows to the die's north and south edges, so that no empty channel is left there
+    if {$bottom == $lowest} {
+      set y $bottom
+    } elseif {$bottom + $band == $highest} {
+      set y [expr {$bottom + $band - $sram_height}]
+    }
     foreach {low high} $own {
       place_sram $low $x $y R0 west
       set back [expr {double([[[$block findInst $low] getBBox] xMax]) / $dbu}]

@@ -22,14 +22,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the top region for 52% and the die for 2:3
-set top_region [expr {($sram_area + $cell_area) / 0.52}]
+# Size the top region for 52% of the cells that routing leaves, and the die for 2:3
+# Scan, the clock trees, taps and repair grow the synthesized cell area by TOP_GROWTH.
+set growth $::env(TOP_GROWTH)
+set top_region [expr {($sram_area + $growth * $cell_area) / 0.52}]
 set die_area [expr {$port_area + $top_region}]
 set width [expr {sqrt($die_area * 2.0 / 3.0)}]
-set height [expr {1.5 * $width}]
-puts [format "outline: partitions %.0f um2, SRAMs %.0f um2, top cells %.0f um2" $port_area $sram_area $cell_area]
-puts [format "outline: top region %.0f um2 at 52%%, die %.0f um2, %.1f x %.1f um at 2:3" \
-  $top_region $die_area $width $height]
+puts [format "outline: partitions %.0f um2, SRAMs %.0f um2, top cells %.0f um2, %.0f um2 after growth" \
+  $port_area $sram_area $cell_area [expr {$growth * $cell_area}]]
+puts [format "outline: top region %.0f um2 at 52%%, die %.0f um2, %.1f um wide at 2:3" \
+  $top_region $die_area $width]
 
 # Widen and heighten to what the floorplan needs
 # Across, the west strip, a partition, the logic column, an SRAM group and the east strip must fit.
@@ -48,17 +50,19 @@ if {$::env(TOP_SRAM_ARRANGEMENT) eq "row"} {
 set width_min [expr {$strip + $port_width + $column_min + $group + $east_min}]
 set height_min [expr {4 * $port_height + $ns_min}]
 set width [expr {max($width, $width_min)}]
-set height [expr {max($height, $height_min)}]
 
-# Snap to whole sites and rows on the M4 and M5 track pitch
+# Snap to whole sites on the M4 track pitch
 set width [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {ceil($height / 2.16) * 2.16}]
 
 # Keep the east edge 1 um clear of the last M5 strap of the grid (0.3 um plus a multiple of 5.4 um,
 # pdn.tcl), whose vias down to the M2 rails otherwise crowd the ATB pins on M4 at that edge
 while {fmod($width - 0.3, 5.4) < 1.0} {
   set width [expr {$width + 0.432}]
 }
+
+# Take the height from the area once the width is set, so that a wider die is not also taller
+set height [expr {max($die_area / $width, $height_min)}]
+set height [expr {ceil($height / 2.16) * 2.16}]
 set utilization [expr {100.0 * ($sram_area + $cell_area) / ($width * $height - $port_area)}]
 puts [format "outline: die %.3f x %.3f um, top region utilization %.1f%%" $width $height $utilization]
 
