@@ -378,9 +378,9 @@ set sta_gated_clock_checks_enabled 1
 # Keep the scan enable's constant off the clock gates
 # The kit's ICGx1 gives its rising CLK to GCLK arc no condition and its falling arcs conditions on
 # ENA and SE. Once SE is a constant, one condition holds and OpenSTA drops the unconditional arc, so
-# every register behind the gate loses its rising clock in shift mode. scan_en is then held at the
-# other loads of its buffer tree and left free at the gates, which pass the clock either way, and
-# the gates' SE pins get a false path, because the constant kept them from being timed.
+# every register behind the gate loses its rising clock in shift mode.
+source [file join [file dirname [file normalize [info script]]] .. flow common clock_gates.tcl]
+
 proc broken_gates {} {
   set broken {}
   foreach gate [get_cells -hierarchical * -filter {is_clock_gate == 1}] {
@@ -401,48 +401,11 @@ proc broken_gates {} {
 sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]
 set broken [broken_gates]
 if {[llength $broken]} {
-  set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
-  if {$value ni {0 1}} {
-    error "[llength $broken] clock gates lose their rising arc to a constant that scan_en does not set"
-  }
-  set held {0 {} 1 {}}
-  set gate_pins {}
-  set todo [list [list [sta::get_port_pin [get_ports scan_en]] $value]]
-  while {[llength $todo]} {
-    set todo [lassign $todo next]
-    lassign $next driver level
-    set loads [$driver connected_pin_iterator]
-    while {[$loads has_next]} {
-      set pin [$loads next]
-      if {![$pin is_leaf] || ![$pin is_load]} continue
-      set cell [$pin instance]
-      set library_cell [$cell liberty_cell]
-      if {[$library_cell is_buffer] || [$library_cell is_inverter]} {
-        set out [expr {[$library_cell is_inverter] ? 1 - $level : $level}]
-        foreach output [get_pins -of_objects [get_cells [get_full_name $cell]] -filter {direction == output}] {
-          lappend todo [list $output $out]
-        }
-      } elseif {[get_property [get_cells [get_full_name $cell]] is_clock_gate]} {
-        lappend gate_pins $pin
-      } else {
-        dict lappend held $level $pin
-      }
-    }
-    $loads finish
-  }
-  unset_case_analysis [get_ports scan_en]
-  foreach level {0 1} {
-    if {[llength [dict get $held $level]]} {
-      set_case_analysis $level [dict get $held $level]
-    }
-  }
-  set_false_path -to $gate_pins
+  free_clock_gates $::who
   set broken [broken_gates]
   if {[llength $broken]} {
     error "[llength $broken] clock gates still lose their rising arc, [lindex $broken 0] first"
   }
-  puts "$::who: scan_en held at [llength [dict get $held 1]] pins at 1 and [llength [dict get $held 0]] at 0,\
-    and left free with a false path at [llength $gate_pins] clock gate pins"
 }
 
 # A caller that wants the loaded design alone stops here

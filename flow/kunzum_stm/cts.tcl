@@ -88,6 +88,58 @@ while {$inst ne $divider} {
   $inst swapMaster [[ord::get_db] findMaster $fast]
 }
 
+# Place the clock muxes and the divider between the partitions' clk_fab pins and the ATB output gate
+# The global placer is free to pull these few cells towards the SRAM channels or the north edge. Placed
+# there, they put the trunk to the partition pins or the divider's path to clk_atb tens of ps behind the
+# register tree. The clk_fab mux and the divider are set down at the middle of the partition column's
+# east edge, the clk_atb mux halfway from there to the ATB master's output clock gate, and all are
+# legalized.
+set pin_points [lmap iterm $port_pins {iterm_center $iterm}]
+set column_x [expr {[lindex $pin_points 0 0] + 1.5}]
+set column_y [expr {[tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 1}]] / [llength $pin_points]}]
+lassign [inst_center [find_inst u_atb_master/u_out_gate/u_icg]] gate_x gate_y
+set chain {}
+set inst [find_inst u_atb_div/u_out]
+while {$inst ne $divider} {
+  set chain [linsert $chain 0 $inst]
+  set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set inst [[[$input getNet] getFirstOutput] getInst]
+}
+set places [list [find_inst u_fab_mux/u_cell] $column_x $column_y $divider [expr {$column_x + 4.0}] $column_y]
+set x [expr {$column_x + 4.0}]
+foreach inst $chain {
+  set x [expr {$x + 2.0}]
+  lappend places $inst $x $column_y
+}
+lappend places [find_inst u_atb_mux/u_cell] [expr {($x + $gate_x) / 2.0}] [expr {($column_y + $gate_y) / 2.0}]
+
+# Keep the divider's other loads and its lockup latch one row below it, so that neither its output nor
+# the early tap carries a long wire
+set others {}
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ni $chain && $inst ni $others} {
+    lappend others $inst
+  }
+}
+foreach iterm $divider_clocks {
+  set inst [$iterm getInst]
+  if {$inst ne $divider && $inst ni $others} {
+    lappend others $inst
+  }
+}
+set x [expr {$column_x + 2.0}]
+foreach inst $others {
+  lappend places $inst $x [expr {$column_y - 0.27}]
+  set x [expr {$x + 2.0}]
+}
+foreach {inst x y} $places {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  puts [format "cts: %s set down at %.1f %.1f" [$inst getName] $x $y]
+}
+detailed_placement
+
 # Buffer scan_clk at each clock mux
 # The long scan_clk net reaches the muxes with a slow edge, and the timer carries that slew through
 # the idle scan input to every functional root.
@@ -217,13 +269,20 @@ estimate_parasitics -placement
 puts "cts: $count late clk_fab leaves driven through a buffer on their branch"
 
 # Hang each SRAM's clock pins on a buffer beside the nearest leaf buffer of the register tree
+# Only leaves fed from the root through repeaters alone qualify. A leaf behind a clock gate would clock
+# the SRAM with that gate's enable.
+set fab_mux [find_inst u_fab_mux/u_cell]
 set leaves {}
 foreach pin $fab_registers {
   set driver [[sta::sta_to_db_pin $pin] getNet]
   set source [$driver getFirstOutput]
-  if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+  if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]
+      && [driver_behind [[[$source getInst] findITerm A] getNet]] eq $fab_mux} {
     dict set leaves [$source getInst] 1
   }
+}
+if {![llength [dict keys $leaves]]} {
+  error "no leaf buffer of the clk_fab register tree is free of clock gates"
 }
 set leaves [dict keys $leaves]
 set count 0

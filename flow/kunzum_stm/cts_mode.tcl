@@ -24,6 +24,10 @@ proc read_mode {sdc} {
     set divided [get_clocks {clk_atb atb_clk}]
     set_false_path -hold -to $divided
   }
+  if {[llength [get_clocks -quiet scan_clk]]} {
+    free_clock_gates cts
+  }
+  sta::set_recovery_removal_checks_enabled 1
   set_dont_use $::env(DONT_USE_CELLS)
   # Free the HB delay cells, which the platform's list bars with every xp cell: a 76 ps miss at each of
   # the 484 AXI inputs otherwise takes about eight buffers.
@@ -77,6 +81,7 @@ if {[info exists ::env(TOP_REPAIR_MODE)]} {
   load_design $::env(TOP_REPAIR_INPUT) 3_place.sdc
   source $::env(TOP_FLOW)/clock_figures.tcl
   source $::env(TOP_FLOW)/clock_edits.tcl
+  source [file join [file dirname $::env(TOP_FLOW)] common clock_gates.tcl]
   set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
   set before [hold_buffers]
 

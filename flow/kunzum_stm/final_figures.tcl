@@ -2,8 +2,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(TOP_FLOW)/clock_figures.tcl
-set report_file $::env(TOP_OUTPUT)
-set channel [open $report_file.partial w]
+set figures_file $::env(TOP_OUTPUT)
+set channel [open $figures_file.partial w]
 
 proc say {line} {
   puts $line
@@ -15,8 +15,10 @@ proc say {line} {
 set flow_dir $::env(TOP_FLOW)
 unset ::env(TOP_FLOW)
 set ::clock_tree_built 1
+# clear_sta drops the port delays, so the constraints helper's record of reference pins goes with them.
 foreach {mode sdc} [list func $::env(FLOW_SDC) shift $::env(TOP_SHIFT_SDC)] {
   sta::clear_sta
+  set ::clock_arrival::referenced {}
   read_sdc $sdc
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -32,6 +34,7 @@ foreach {mode sdc} [list func $::env(FLOW_SDC) shift $::env(TOP_SHIFT_SDC)] {
 
 # Clock figures in the functional mode
 sta::clear_sta
+set ::clock_arrival::referenced {}
 read_sdc $::env(FLOW_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -39,7 +42,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_stage final
 close $channel
 source $flow_dir/clock_report.tcl
-set channel [open $report_file.partial a]
+set channel [open $figures_file.partial a]
 
 # Cells that hold repair added, and the area
 set block [ord::get_db_block]
@@ -63,4 +66,4 @@ foreach inst [$block getInsts] {
 say [format "hold buffers %d, %.1f um2, %.1f%% of the standard-cell area (%.1f um2)" $holds $hold_area \
   [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 close $channel
-file rename -force $report_file.partial $report_file
+file rename -force $figures_file.partial $figures_file

@@ -6,7 +6,7 @@ TOP_SCRATCH := build/flow_top
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/kunzum_stm/base
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES := 4
+TOP_CORES := 8
 
 # Inputs, overridable for work against stand-ins
 TOP_PORT_VIEWS ?= build/stm_port/views
@@ -101,7 +101,7 @@ top-grt: $(TOP_WORK)/reports/grt.txt
 
 # Scan chains, clock trees, and setup and hold repair against them
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.md5 $(addprefix $(TOP_FLOW_DIR)/,cts.tcl cts_mode.tcl clock_figures.tcl \
-  clock_edits.tcl clock_report.tcl) constraints/kunzum_stm.shift.sdc
+  clock_edits.tcl clock_report.tcl) flow/common/clock_gates.tcl constraints/kunzum_stm.shift.sdc
 $(TOP_STAMPS)/cts.md5: $(TOP_RESULTS)/3_place.odb top-force
 	$(call top-stamp,$(TOP_CTS_INPUTS),,Clock tree)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.md5
@@ -113,7 +113,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.md5
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global and detailed route with the flow's own repair and antenna steps
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.md5
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.md5 $(TOP_FLOW_DIR)/grt_repair.tcl flow/common/clock_gates.tcl
 $(TOP_STAMPS)/route.md5: $(TOP_RESULTS)/4_cts.odb top-force
 	$(call top-stamp,$(TOP_ROUTE_INPUTS),)
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.md5
