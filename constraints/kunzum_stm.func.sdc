@@ -123,11 +123,13 @@ foreach port {0 1 2 3} {
 # Configuration image crossing
 # The request and acknowledge toggles pass two-flop synchronizers, and the image is captured
 # only after the request has been seen on the clk_fab side. One clk_fab period bounds every path
-# in both directions, below the two synchronizer cycles of the handshake.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_fab]
-set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_fab]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_apb]
+# in both directions, below the two synchronizer cycles of the handshake. clk_atb, divided from
+# clk_fab, gets the same bound, because a scan chain may pass from its registers to the APB
+# registers through a lockup latch, and that hop is no functional path.
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks {clk_fab clk_atb}]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks {clk_fab clk_atb}]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks {clk_fab clk_atb}] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks {clk_fab clk_atb}] -to [get_clocks clk_apb]
 
 # ATB handshake enable
 # The clk_fab flop that gates atb_valid and atb_afready at the port falls only while atb_clk is

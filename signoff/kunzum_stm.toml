@@ -113,10 +113,10 @@ reason = "A top chain ends in a lockup latch on clk_fab that drives the partitio
 
 # Scan, added by the flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps the top's flops for scan flops after the floorplan, and after global placement stitches each scan_in port through them into a partition's scan_in pin."
+reason = "The flow swaps the top's flops for scan flops after the floorplan, and after global placement stitches each scan_in port through them into a partition's scan_in pin, which the RTL ties low. With scan_en at 0 the partition's flops take no scan input, so that pin is compared at the RTL's 0."
 
 # Structure
 [[allow]]
