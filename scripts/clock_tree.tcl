@@ -24,11 +24,26 @@ foreach clock {clk_fab clk_atb clk_clus clk_apb} {
 
 # Collect the sinks
 # Register clock pins and both clock pins of every SRAM count. The divider's register is an early tap
-# of clk_fab with its own arrival target, so it is kept out of the balanced sinks and shown apart.
+# of clk_fab with its own arrival target, so it is kept out of the balanced sinks and shown apart, and
+# so is the lockup latch that takes the scan chain on from it, which the tree hangs on the same tap.
+proc behind_divider {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match scan_lockup* [get_full_name $cell]]} {
+    return 0
+  }
+  set data [get_nets -of_objects [get_pins -of_objects $cell -filter {name == D}]]
+  foreach driver [get_pins -quiet -of_objects $data -filter {direction == output}] {
+    if {[string match u_atb_div/* [get_full_name $driver]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set divider_pins {}
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match u_atb_div/* [get_full_name $pin]]} {
+  if {[string match u_atb_div/* [get_full_name $pin]] || [behind_divider $pin]} {
     lappend divider_pins $pin
   } else {
     lappend sinks $pin
