@@ -10,6 +10,13 @@ LIMITS = {"stm_port": 1.0, "kunzum_stm": 2.0}
 TOTAL_LIMIT = 3.0
 
 
+def figure_value(figure):
+    """A figure as a number; reports give either the number or a table with its value."""
+    if isinstance(figure, dict):
+        return figure.get("value")
+    return figure
+
+
 def level_drop(level, path):
     """The level's ir_drop_pct from its sign-off report."""
     print(f"measure_ir: {level}: reading {path}", flush=True)
@@ -22,10 +29,10 @@ def level_drop(level, path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise ValueError(f"{path} has no ir check")
-    figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    figure = figure_value(check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct")))
     if isinstance(figure, bool) or not isinstance(figure, (int, float)) or not math.isfinite(figure) or figure < 0:
         raise ValueError(f"{path} gives no ir_drop_pct (found {figure!r})")
-    millivolts = check.get("figures", {}).get("ir_drop_mv")
+    millivolts = figure_value(check.get("figures", {}).get("ir_drop_mv"))
     print(f"  {level}: ir check {check.get('status')}, verdict {report.get('verdict')}, "
           f"ir_drop_pct {figure:.3f}%" + (f", {millivolts:.2f} mV" if isinstance(millivolts, (int, float)) else ""),
           flush=True)
