@@ -102,6 +102,22 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0
      - 3,428 (56.9%)
+   * - `stm_port-11 <stm_port-11.rst>`_
+     - sign-off (database of stm_port-10)
+     - -0.017
+     - -0.087
+     - 0.009 (shift -0.027)
+     - 0
+     - 0
+     - 3,428 (56.9%)
+   * - stm_port-12
+     - sign-off (database of stm_port-10)
+     - -0.017
+     - -0.087
+     - 0.009 (shift -0.027)
+     - 0
+     - 0
+     - 3,428 (56.9%)
    * - `kunzum_stm-1 <kunzum_stm-1.rst>`_
      - detailed placement (pin access failed)
      - -0.003
@@ -158,12 +174,57 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0 (router)
      - not measured
+   * - `kunzum_stm-8 <kunzum_stm-8.rst>`_
+     - GDS, sign-off
+     - 0.018
+     - 0.000
+     - -0.0003 (shift -0.155)
+     - 0
+     - 0
+     - 3,919 (not measured)
+   * - kunzum_stm-9
+     - clock tree (stopped)
+     - -0.235
+     - not read
+     - 0.010
+     - not routed
+     - not routed
+     - not measured
+   * - `kunzum_stm-10 <kunzum_stm-10.rst>`_
+     - GDS, sign-off
+     - -0.192
+     - -0.192
+     - met (shift -0.024)
+     - 0
+     - 0
+     - 3,987 (52.5%)
+   * - kunzum_stm-11
+     - GDS (sign-off stopped)
+     - 0.016
+     - 0.000
+     - 0.001 (shift -0.014)
+     - 0
+     - 0 (router)
+     - 3,995 (52.5%)
+   * - `kunzum_stm-12 <kunzum_stm-12.rst>`_
+     - GDS, sign-off
+     - 0.016
+     - 0.000
+     - 0.001 (shift -0.015)
+     - 0
+     - 0
+     - 3,995 (52.5%)
 
 From stm_port-10 on, a partition row that reached GDS gives the sign-off
 run's figures: setup WNS and TNS in the functional mode at the slow corner,
 and the worst functional hold at the fast corner with the shift mode's in
 parentheses. kunzum_stm-6 and kunzum_stm-7 give the flow's own figures after the clock tree,
-with placement parasitics.
+with placement parasitics. From kunzum_stm-8 on, a top row that reached sign-off gives its figures
+in the same way as the partition's; kunzum_stm-9 gives the flow's after the clock tree, where a
+scan hop into clk_apb set the WNS, and kunzum_stm-11 the flow's own on the routed top, which
+kunzum_stm-12 repeated on the same inputs. stm_port-11 and stm_port-12 are sign-off runs of the
+stm_port-10 database with the later testbench and top RTL, and stm_port-12 compared its figures
+with the row of ``runs/signoff.csv`` that stm_port-11 recorded.
 
 The figures of stm_port-1 were read with the constraints as corrected after
 that run. stm_port-2 repeated it with the outline sized for 58% and drivers on

@@ -1,0 +1,34 @@
+name,figure,value
+kunzum_stm,bench_atb_latency_cycles,15
+kunzum_stm,bench_atb_writes_per_kcycle,1476
+kunzum_stm,bench_trigger_latency_cycles,4
+kunzum_stm,cell_area_um2,3995.15
+kunzum_stm,core_area_um2,42214.3
+kunzum_stm,die_area_um2,42311.4
+kunzum_stm,excepted_endpoints,1268
+kunzum_stm,exceptions,20
+kunzum_stm,hold_slack_ns,-0.03661
+kunzum_stm,max_delays_ns,6.9375
+kunzum_stm,multicycles,3
+kunzum_stm,period_ns,0.9375
+kunzum_stm,power_mw,167.945
+kunzum_stm,setup_slack_ns,0.016394
+kunzum_stm,synth_cells,22295
+kunzum_stm,timed_endpoints,24009
+kunzum_stm,wire_length_um,300527
+stm_port,bench_atb_latency_cycles,15
+stm_port,bench_atb_writes_per_kcycle,1476
+stm_port,bench_trigger_latency_cycles,4
+stm_port,cell_area_um2,3428.18
+stm_port,core_area_um2,6065.28
+stm_port,die_area_um2,6429.2
+stm_port,excepted_endpoints,258
+stm_port,exceptions,18
+stm_port,hold_slack_ns,-0.026879
+stm_port,max_delays_ns,0.9375
+stm_port,period_ns,0.9375
+stm_port,power_mw,7.22842
+stm_port,setup_slack_ns,-0.017012
+stm_port,synth_cells,18705
+stm_port,timed_endpoints,19127
+stm_port,wire_length_um,147109
