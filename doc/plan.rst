@@ -133,13 +133,46 @@ controls and the configuration copies.
        174.528 x 239.760 um
 
 The four partitions stacked along the west edge take 232 um of the 252 um
-height. The remaining 20 um are top rows at the north and south ends.
+height of the estimate. The remaining 20 um are top rows at the north and
+south ends.
 
-The placed outline differs from the estimate. The partitions came out at
-3,204 um2 of cells and 5,600 um2 of core, and the SRAM pairs stand upright in a
-row east of the logic column, which sets the die's width. The top region is
-then 18,050 um2, of which the SRAMs and the top's cells fill 42.0%, short of
-the 52% target. The outline is not frozen yet.
+Die outline
+~~~~~~~~~~~
+
+The placed partitions came out at 114.48 x 56.16 um, and the SRAM pairs stand
+upright in a row east of the logic column, which sets the die's width. The
+outline is therefore sized in two steps. The width is the larger of the 2:3
+width and the sum of the west strip, a partition, a 10 um logic column, the
+SRAM row with its channels and the east strip, rounded to whole sites and
+kept 1 um clear of the last M5 strap at the east edge. The height then
+follows from the area, so that the top region less the partitions holds the
+SRAMs and the top's cells at 52%. The top's synthesized cell area grows by
+1.37 times to routing (3,006 to 4,116 um2 with taps in run kunzum_stm-7),
+and that growth enters the area.
+
+.. list-table:: Die outline, frozen with the RTL
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Width
+     - 179.712 um
+   * - Height
+     - 235.440 um
+   * - die_area_um2
+     - 42,311
+   * - Core
+     - the die less one 0.27 um row at the north and south edges
+   * - Partitions
+     - four of 114.48 x 56.16 um, 25,717 um2
+   * - Top region (core less partitions)
+     - 16,497 um2
+
+The outline is 1:1.31, wider than the 2:3 of the estimate, because the
+partition column and the SRAM row fix the width while the area sets only the
+height. The north and south strips beyond the partition column are 5.4 um
+each, and the outer SRAM rows stand at the die's north and south edges, so
+that no empty channel is left there.
 
 Floorplan
 ---------
