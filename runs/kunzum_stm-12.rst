@@ -45,8 +45,12 @@ stm_port-11).
    scan_sim: PASS, 8 chains
 
 The levels check failed because the partition's report said FAIL, for a
-pending row that its first recorded run had made void; the partition's next
-run (stm_port-12) is OPEN.
+pending row that its first recorded run had made void. After the
+partition's next run (stm_port-12, OPEN), a second whole run of the top on
+the same database read ``SIGNOFF OPEN kunzum_stm (not signed off): 26
+passed; open: ir, slack, electrical, levels``, with its figures within the
+recorded row. ``make ir-measure`` then read 0.212% for the partition and
+3.516% for the top, 3.728% together against 3%.
 
 Flat timing
 -----------
@@ -55,17 +59,18 @@ Flat timing reads both netlists with each level's sign-off SPEF and shows
 what the partition's views hide. At the slow corner the AXI inputs miss
 functional setup by up to 262.7 ps inside the partitions
 (``axi3_awvalid`` to ``u_port3/u_axi.cur_addr[2]``), while the view-based
-sign-off meets setup by 16.4 ps. On that path the functional hold repair
-after the top's clock tree placed three HB4xp67 cells (about 330 ps) ahead of
-the partition pin, and flat functional hold is met by 15.6 ps everywhere. The
-view asks for 41.6 ps of hold and 200.9 ps of setup at ``axi_awvalid`` at
-the slow corner, measured from the clk_clus pin, and it also carries the
-partition's clock insertion as clock-tree arcs (113.2 to 127.3 ps). If the
-timer adds that insertion to the pin's clock once more, the top reads setup
-about that much too early and hold about that much too late, which fits both
-observations. This is a reading of the figures, not a traced cause, and it
-is open. In shift mode the cluster resets miss removal at the partitions'
-reset synchronizers by up to 177.9 ps, which the views do not model.
+timing meets that path by 17.5 ps. The two read the AXI input budget from
+different references. The constraints place each AXI input at the mean
+clk_clus arrival at the registers, and the top alone has no clk_clus
+register, so the top reads that arrival as 0 ps, while flat timing takes it
+from the partitions' registers as 205.4 ps. The view itself counts the
+partition's insertion once (the capture edge stops at the clk_clus pin at
+43.3 ps and the setup arc of 192.5 ps carries the rest). The same path also
+carries three HB4xp67 hold cells (about 330 ps at the slow corner) from the
+functional hold repair after the clock tree, and it meets hold at the slow
+corner by 135.9 ps. The budget's reference at the top and that repair are
+open. In shift mode the cluster resets miss removal at the partitions' reset
+synchronizers by up to 177.9 ps, which the views do not model.
 
 Through both levels, clk_fab reaches the top's flops at 346.1 to 415.1 ps and
 the partitions' flops at 401.4 to 452.5 ps, 106.4 ps of skew against 100 ps.
