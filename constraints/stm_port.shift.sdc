@@ -47,6 +47,15 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
 set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
+# Reset synchronizer of the link's clk_clus side
+# Its reset input takes fab_rst_n, which comes from a top scan flop that
+# moves with the chains, but in scan mode the synchronizer passes its input
+# straight through and its two flops, which are no scan flops, drive nothing
+# else, so their state is unused in shift. Their recovery and removal are
+# left out here; the proof proof-reset-bypass shows the bypass of the
+# synchronizer module on the RTL, and equivalence carries it to the netlist.
+set_false_path -to [get_pins {u_link_clus_sync.meta*/RESETN u_link_clus_sync.held*/RESETN}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -11,6 +11,18 @@ set_wire_rc -clock -layers {M4 M5}
 
 repair_clock_inverters
 
+# Note each clock gate's clock before the tree
+set block [ord::get_db_block]
+set gate_clock {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict set gate_clock [$inst getName] [$net getName]
+    }
+  }
+}
+
 # Build the clk_fab and clk_clus trees
 # Without -clk_nets the builder traces each clock through its clock gates and
 # balances the gated registers with the free ones. Listing the gated nets
@@ -25,6 +37,55 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(PORT_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(PORT_CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
+
+# Reconnect clock gates that the latency balancing left without a clock
+# The builder wired one delay buffer to only one of the two clock gates of an
+# encoder state, which left 16 registers unclocked (run stm_port-13, and again
+# without -balance_levels). Such a gate joins the delay net of the nearest gate
+# of the same clock, so that its branch is delayed like its neighbours'. The
+# branch means below show where it lands.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {name clock} $gate_clock {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne "NULL"} continue
+  lassign [centre $inst] x y
+  set best NULL
+  set best_distance 0
+  dict for {other other_clock} $gate_clock {
+    if {$other eq $name || $other_clock ne $clock} continue
+    set other_inst [$block findInst $other]
+    set net [[$other_inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![string match delaynet_* [$net getName]]} continue
+    lassign [centre $other_inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "stm_port cts: $name lost its clock $clock in the tree, and no delayed gate of that clock is near"
+  }
+  $pin connect $best
+  puts "stm_port cts: $name had no clock after the tree, joined to [$best getName]"
+}
+
+# Stop on any register or clock gate left without a clock
+set open {}
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] eq "CLOCK" && [$pin getNet] eq "NULL"} {
+      lappend open "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open]} {
+  error "stm_port cts: clock pins without a net: [join $open {, }]"
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
