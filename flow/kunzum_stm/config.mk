@@ -33,7 +33,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export TOP_SRAM_ARRANGEMENT ?= row
+# The outline holds the top's cells at 52% and stands at the requirements' 2:3 (width over height).
+export TOP_UTILIZATION = 52
+export TOP_ASPECT = 0.665
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 # The routed top of run kunzum_stm-7 held 1.37 times the synthesized cell area (3,006 to 4,116 um2
 # with taps), which is what the outline sizes for
@@ -64,8 +66,9 @@ export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
-# Static drop estimate, per partition until its own run gives a figure
-export TOP_PORT_POWER_MW ?= 30
+# Static drop estimate: each partition's power under the workload that sign-off's power analysis
+# reads, 7.2 mW a copy (run stm_port-12)
+export TOP_PORT_POWER_MW ?= 7.2
 
 # Clock tree
 # Clock nets route from M5 up, clear of the SRAM pins' M4, and the tree is estimated on M5.

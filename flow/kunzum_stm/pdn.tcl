@@ -4,14 +4,21 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the SRAM column at the east edge
+# Find the east edge of the partition column and the SRAM column at the die's east edge
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_width [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getWidth]) / $dbu}]
+set partitions_east 0.0
 set east_column 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set east_column [expr {max($east_column, double([[$inst getBBox] xMin]) / $dbu + $sram_width / 2.0)}]
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    stm_port {
+      set partitions_east [expr {max($partitions_east, double([$box xMax]) / $dbu)}]
+    }
+    fakeregfile_128x64 {
+      set east_column [expr {max($east_column, double([$box xMin]) / $dbu + $sram_width / 2.0)}]
+    }
   }
 }
 
@@ -24,6 +31,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Add one M5 pair 1.5 um east of the partitions, just inside the logic column's rows. The regular
+# straps feed those rails from one end only, 3.8 um away, and the clock tree's root buffers stand there.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$partitions_east + 1.5}] \
+  -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0

@@ -193,8 +193,8 @@ proc placed_figures {} {
 
 }
 # Static drop on the grid at the slow corner
-# The SRAMs take the specification's 2 mW each and each partition TOP_PORT_POWER_MW, until its own
-# run gives a figure. M8 and M9 get the extraction rules' resistance, which the platform leaves out.
+# The SRAMs take the specification's 2 mW each and each partition TOP_PORT_POWER_MW, the figure of
+# its own sign-off power analysis. M8 and M9 get the extraction rules' resistance, which the platform leaves out.
 proc static_drop {} {
   set block [ord::get_db_block]
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10

@@ -15,7 +15,6 @@ TOP_SHARED := rtl/stm_pkg.sv rtl/stm_sync.sv rtl/stm_reset_sync.sv rtl/stm_clock
 TOP_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_PORT_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/stm_port.json"))["files"]))')
 TOP_VERILOG ?= $(filter-out $(filter-out $(TOP_SHARED),$(TOP_PORT_FILES)),$(TOP_DESIGN_FILES))
-TOP_SRAM_ARRANGEMENT ?= row
 TOP_VIEW_GOAL := $(if $(filter build/stm_port/views,$(TOP_PORT_VIEWS)),port-views)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
@@ -25,7 +24,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
-  TOP_VERILOG='$(abspath $(TOP_VERILOG))' TOP_SRAM_ARRANGEMENT=$(TOP_SRAM_ARRANGEMENT)
+  TOP_VERILOG='$(abspath $(TOP_VERILOG))'
 
 # Run one of the flow's own scripts in the flow's environment
 # The flow's run target drops the tool's exit code, so the script's output file is the proof.
@@ -76,7 +75,7 @@ top-synth: $(TOP_WORK)/reports/synth.txt
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.md5 $(TOP_STAMPS)/sdc.md5 $(TOP_RESULTS)/1_2_yosys.v \
   $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl
 $(TOP_STAMPS)/floorplan.md5: $(TOP_RESULTS)/1_synth.odb top-force
-	$(call top-stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_SRAM_ARRANGEMENT))
+	$(call top-stamp,$(TOP_FLOORPLAN_INPUTS),)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
 	$(TOP_ORFS) do-floorplan
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
