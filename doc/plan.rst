@@ -146,7 +146,7 @@ partitions must hold the SRAMs and the top's cells at 52%, with the
 synthesized cell area grown by 1.37 times to routing (3,006 to 4,116 um2 with
 taps in run kunzum_stm-7). The width then follows from that area at an aspect
 of 0.665, the middle of the goal, and is widened where the west strip, a
-partition, a 10 um logic column and the SRAM columns with their pin channel
+partition, a 10 um logic column and a row of SRAMs with its pin channel
 need more. It is rounded to whole sites and kept 1 um clear of the last M5
 strap at the east edge, and the height follows from the area.
 
@@ -172,9 +172,8 @@ strap at the east edge, and the height follows from the area.
 
 The first outline, 179.712 x 235.440 um (0.763, run kunzum_stm-12), came from
 a row of each partition's four upright SRAMs, which set the width. The SRAMs
-now stand in two columns of back-to-back pairs, which leaves about 48 um east
-of the partitions and top rows at the north and south ends of the partition
-column.
+now stand in two clusters of three rows, which leaves about 48 um east of the
+partitions and top rows at the north and south ends of the partition column.
 
 Floorplan
 ---------
@@ -189,13 +188,19 @@ the east edge.
 
 East of the partitions a column of top logic holds each partition's FIFO
 control at the partition's height, with the arbiter, header insertion and
-stream packer at mid height. The SRAM banks stand east of that column in two
-columns of back-to-back pairs, a north and a south cluster, with the ATB pins
-between them at mid height. Every signal pin of fakeregfile_128x64 is on its
-west edge on M4, and the macro blocks M1 to M4, so the macros are placed in
-back-to-back pairs with one of each pair mirrored, and every pin edge faces a
-channel of cells that opens onto the logic column. The read path to the east
-edge passes between the two clusters. The
+stream packer at mid height. The SRAM banks stand east of that column in a
+north and a south cluster against the core's edges, with the ATB pins between
+them at mid height. Every signal pin of fakeregfile_128x64 is on its west edge
+on M4, and the macro blocks M1 to M4, so each cluster is built of three rows.
+A row holds a back-to-back pair: the unmirrored macro faces west onto the
+logic column, which is 12.81 um wide, and the mirrored one faces east onto a
+10 um pin channel. The two outer rows also hold a single unmirrored macro flush
+with the die's east edge, whose pins face the same channel, and the single
+place of the inner row is left empty. The north cluster holds banks 0, 3 and 2
+in its pairs, from the edge inwards, and bank 1 in its single places; the
+south cluster holds banks 6, 5 and 4 and, in its single places, bank 7, so
+the inner partition's first bank stands next to the read path, which passes
+between the two clusters to the east edge. The
 ATB master and the trigger registers are placed near the east edge, and the
 APB registers and the timestamp register near the north edge. A plain channel
 between macros is no wider than 10 um.
@@ -554,8 +559,10 @@ IR drop
 The static IR-drop limit of 3% of the supply is shared between the levels,
 because their drops add: 0.5% for the partition and 2.5% for the top, after the
 measured 0.21% and 3.52% of the first sign-off runs (stm_port-12 and
-kunzum_stm-12). Each SRAM
-macro is taken as 2 mW.
+kunzum_stm-12). The flow's own drop estimate takes the specification's 2 mW
+for each SRAM macro and 7.2 mW for each partition. Sign-off's analysis reads
+its own power figures, in which the 16 SRAMs and four partitions come to
+154.9 mW of macro power in run kunzum_stm-12, about 7.9 mW an SRAM.
 
 Verification
 ------------

@@ -3,9 +3,10 @@ kunzum_stm-13: outline at 2:3, AXI reference from the partitions, and the ECO's 
 
 The top was rebuilt from synthesis with a new floorplan and constraints. The
 outline is sized at the aspect of the specification's goal, and the SRAMs
-stand in two columns of back-to-back pairs east of the logic column, with the
-ATB pins at mid height. M8 and M9 run at 10.8 um with a pair over the east
-SRAM column, and each SRAM has straps of its own from its M4 stripes up to
+stand east of the logic column in a north and a south cluster of three rows
+(a back-to-back pair in each row, and a single macro at the east edge in the
+two outer rows), with the ATB pins at mid height. M8 and M9 run at 10.8 um
+with a pair over the east SRAM column, and each SRAM has straps of its own from its M4 stripes up to
 M8. The AXI budgets count from the partition's clk_clus pin plus the mean
 insertion of its timing view, and the shift constraints follow the tester
 (the plan, Scan). The partition was read by the views of the stm_port-13
@@ -17,7 +18,7 @@ sign-off run.
    :width: 50%
 
 Placement view of the run: the partitions (blue) along the west edge, the
-SRAM pairs (orange) in two columns east of the logic column.
+SRAMs (orange) in a north and a south cluster east of the logic column.
 
 What was run
 ------------
