@@ -910,37 +910,55 @@ module kunzum_stm_tb;
 
   // Resets
 
+  // Drive fab_rst_n and restart the ATB checks
+  task automatic set_fab_reset(bit asserted);
+    fab_rst_n = !asserted;
+    model.fab_reset(asserted, now_ps());
+    if (asserted) begin
+      expect_async = 1;
+      async_offered = 0;
+      atb_restart_wait = 1;
+      atb_offered = 0;
+      atb_holding = 0;
+    end
+  endtask
+
+  // Drive clus_rst_nK
+  task automatic set_clus_reset(int k, bit asserted);
+    clus_rst_n[k] = !asserted;
+    if (asserted) begin
+      clus_assert_ps[k] = now_ps();
+      model.clus_reset(k, now_ps());
+    end else begin
+      model.clus_release(k);
+    end
+  endtask
+
+  // Drive apb_rst_n
+  task automatic set_apb_reset(bit asserted);
+    apb_rst_n = !asserted;
+    model.apb_reset(asserted, now_ps());
+  endtask
+
   task automatic fab_reset_pulse(longint length_ps);
     progress($sformatf("fab_rst_n asserted for %0d ps", length_ps));
-    fab_rst_n = 1'b0;
-    model.fab_reset(1, now_ps());
-    expect_async = 1;
-    async_offered = 0;
-    atb_restart_wait = 1;
-    atb_offered = 0;
-    atb_holding = 0;
+    set_fab_reset(1);
     delay_ps(length_ps);
-    fab_rst_n = 1'b1;
-    model.fab_reset(0, now_ps());
+    set_fab_reset(0);
   endtask
 
   task automatic clus_reset_pulse(int k, longint length_ps);
     progress($sformatf("clus_rst_n%0d asserted for %0d ps", k, length_ps));
-    clus_rst_n[k] = 1'b0;
-    clus_assert_ps[k] = now_ps();
-    model.clus_reset(k, now_ps());
+    set_clus_reset(k, 1);
     delay_ps(length_ps);
-    clus_rst_n[k] = 1'b1;
-    model.clus_release(k);
+    set_clus_reset(k, 0);
   endtask
 
   task automatic apb_reset_pulse(longint length_ps);
     progress($sformatf("apb_rst_n asserted for %0d ps", length_ps));
-    apb_rst_n = 1'b0;
-    model.apb_reset(1, now_ps());
+    set_apb_reset(1);
     delay_ps(length_ps);
-    apb_rst_n = 1'b1;
-    model.apb_reset(0, now_ps());
+    set_apb_reset(0);
   endtask
 
   // Overlapping resets, each in a process of its own
@@ -1917,22 +1935,92 @@ module kunzum_stm_tb;
     configure(1, '1);
   endtask
 
+  // Reset test steps
+
+  // Start mixed traffic on every port
+  task automatic start_mixed(int gap, int ready);
+    configure(1, '1);
+    for (int p = 0; p < 4; p++) begin
+      auto_kind[p] = AUTO_MIXED;
+      auto_gap[p] = gap;
+    end
+    ready_mode = 1;
+    ready_pct = ready;
+  endtask
+
+  // Stop traffic and drain with the sink ready
+  task automatic stop_and_drain(int cycles = 48);
+    stop_traffic();
+    ready_mode = 0;
+    wait_quiet(cycles);
+  endtask
+
+  // Wait a random while, then step off the edge
+  task automatic wait_off_edge(int low, int high);
+    fab_wait(pick(low, high));
+    off_edge();
+  endtask
+
+  // Read back, await ASYNC and reconfigure
+  task automatic reload_after_resets();
+    read_all();
+    wait_async();
+    configure(1, '1);
+  endtask
+
+  // Make a write of random kind
+  function automatic stm_request random_write(int channel);
+    return make_write(pick(0, 15), channel, pick(0, 3), pick(2, 3), pick(0, 1));
+  endfunction
+
+  // Write on port k and wait d cycles past its W handshake
+  task automatic write_and_wait(int k, int channel, int d);
+    longint t;
+    push(k, random_write(channel));
+    wait_beat(k, t);
+    wait_until(t + d * fab_period_ps + 50 + pick(0, 400));
+  endtask
+
+  // Write MASTER_EN0 and wait d cycles into the image
+  task automatic start_image_transfer(int d, logic [31:0] masters);
+    apb_write(MASTER_EN0, d % 2 ? 32'hFFFF_FFFF : masters);
+    apb_wait(d);
+    off_edge();
+  endtask
+
+  // Write once on every port and drain
+  task automatic write_every_port(int channel);
+    for (int p = 0; p < 4; p++) push(p, make_write(pick(0, 15), channel, pick(0, 3), 2, 0));
+    wait_quiet(24);
+  endtask
+
+  // Write once from every master
+  task automatic write_every_master();
+    for (int k = 0; k < 4; k++)
+      for (int id = 0; id < 16; id++) push(k, make_write(id, channel_of(k, id, 1), STAMPED, 3, 0));
+  endtask
+
+  // Drain, decode and check the writes since `first`
+  task automatic drain_and_check(int first, string check, logic [63:0] masters = '1, int to = -1);
+    wait_quiet(24);
+    model.decode(1);
+    check_resumed(first, check, masters, to);
+  endtask
+
+  // Wait a bounded time for the flush to end
+  task automatic wait_flush_done(int previous, int cycles);
+    for (int i = 0; i < cycles && flush_done == previous; i++) @(posedge clk_fab);
+  endtask
+
   // Each reset alone in mid-traffic (R10, R11), with an access in the first cycle after it ends, the
   // atb_id of the ASYNC after a fabric reset, and the channel and timestamp state that a fabric reset clears
   task automatic test_reset_alone();
     int first;
-    configure(1, '1);
-    for (int k = 0; k < 4; k++) begin
-      auto_kind[k] = AUTO_MIXED;
-      auto_gap[k] = 20;
-    end
-    ready_mode = 1;
-    ready_pct = 85;
+    start_mixed(20, 85);
 
     for (int i = 0; i < 3; i++) begin
       progress($sformatf("reset: fab_rst_n alone, %0d", i));
-      fab_wait(pick(300, 600));
-      off_edge();
+      wait_off_edge(300, 600);
       fab_reset_pulse(pick(16, 40) * model.fab_period_fs / 1000 + 1);
       if (i == 1) apb_write(TRIG0 + 12'd12, random32());
       if (i == 2) apb_check(CTRL);
@@ -1942,16 +2030,14 @@ module kunzum_stm_tb;
 
     for (int k = 0; k < 4; k++) begin
       progress($sformatf("reset: clus_rst_n%0d alone", k));
-      fab_wait(pick(200, 400));
-      off_edge();
+      wait_off_edge(200, 400);
       clus_reset_pulse(k, pick(4, 12) * clus_period_ps[k] + 4000);
-      push(k, make_write(pick(0, 15), 16'h6000 + 16'(k), pick(0, 3), pick(2, 3), pick(0, 1)));
+      push(k, random_write(16'h6000 + 16'(k)));
     end
     fab_wait(400);
 
     progress("reset: apb_rst_n alone");
-    fab_wait(pick(100, 300));
-    off_edge();
+    wait_off_edge(100, 300);
     apb_reset_pulse(pick(4, 10) * model.apb_period_ps + pick(0, 4000));
     read_all();
     fab_wait(400);
@@ -1964,8 +2050,7 @@ module kunzum_stm_tb;
       progress($sformatf("reset: fab_rst_n alone after a TRACEID write, %0d", i));
       apb_write(TRACEID, 32'(pick(2, 127)));
       settle();
-      fab_wait(pick(20, 60));
-      off_edge();
+      wait_off_edge(20, 60);
       fab_reset_pulse(fab_min_ps());
       wait_async();
       fab_wait(100);
@@ -1977,14 +2062,12 @@ module kunzum_stm_tb;
     stop_traffic();
     wait_quiet();
     first = model.entries.size();
-    for (int k = 0; k < 4; k++)
-      for (int id = 0; id < 16; id++) push(k, make_write(id, channel_of(k, id, 1), STAMPED, 3, 0));
+    write_every_master();
     wait_quiet(24);
     off_edge();
     fab_reset_pulse(fab_min_ps());
     wait_async();
-    for (int k = 0; k < 4; k++)
-      for (int id = 0; id < 16; id++) push(k, make_write(id, channel_of(k, id, 1), STAMPED, 3, 0));
+    write_every_master();
     wait_quiet(24);
     model.decode(1);
     check_delivered(first, "reset");
@@ -1993,60 +2076,31 @@ module kunzum_stm_tb;
   // Resets together and at their minimum lengths from random traffic states, and swept cycle by cycle over
   // a crossing-FIFO transfer and an APB image transfer
   task automatic test_reset_min();
-    longint t;
     int k;
-    configure(1, '1);
-    for (int p = 0; p < 4; p++) begin
-      auto_kind[p] = AUTO_MIXED;
-      auto_gap[p] = 10;
-    end
-    ready_mode = 1;
-    ready_pct = 80;
+    start_mixed(10, 80);
 
     progress("reset: all resets together");
-    fab_wait(pick(200, 400));
-    off_edge();
-    fab_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    model.fab_reset(1, now_ps());
-    model.apb_reset(1, now_ps());
-    expect_async = 1;
-    async_offered = 0;
-    atb_restart_wait = 1;
-    atb_offered = 0;
-    atb_holding = 0;
-    for (int p = 0; p < 4; p++) begin
-      clus_rst_n[p] = 1'b0;
-      clus_assert_ps[p] = now_ps();
-      model.clus_reset(p, now_ps());
-    end
+    wait_off_edge(200, 400);
+    set_fab_reset(1);
+    set_apb_reset(1);
+    for (int p = 0; p < 4; p++) set_clus_reset(p, 1);
     delay_ps(apb_min_ps());
-    for (int p = 0; p < 4; p++) begin
-      clus_rst_n[p] = 1'b1;
-      model.clus_release(p);
-    end
-    fab_rst_n = 1'b1;
-    model.fab_reset(0, now_ps());
-    apb_rst_n = 1'b1;
-    model.apb_reset(0, now_ps());
-    read_all();
-    wait_async();
-    configure(1, '1);
+    for (int p = 0; p < 4; p++) set_clus_reset(p, 0);
+    set_fab_reset(0);
+    set_apb_reset(0);
+    reload_after_resets();
     fab_wait(300);
 
     progress("reset: each reset at its minimum length");
     for (int i = 0; i < 2; i++) begin
-      fab_wait(pick(100, 300));
-      off_edge();
+      wait_off_edge(100, 300);
       fab_reset_pulse(fab_min_ps());
       wait_async();
       for (int p = 0; p < 4; p++) begin
-        fab_wait(pick(50, 150));
-        off_edge();
+        wait_off_edge(50, 150);
         clus_reset_pulse(p, clus_min_ps(p));
       end
-      fab_wait(pick(50, 150));
-      off_edge();
+      wait_off_edge(50, 150);
       apb_reset_pulse(apb_min_ps());
       read_all();
       configure(1, '1);
@@ -2057,46 +2111,36 @@ module kunzum_stm_tb;
     progress("reset: swept over a crossing-FIFO transfer");
     for (int d = 0; d < 9; d++) begin
       k = d % 4;
-      push(k, make_write(pick(0, 15), 16'h7000 + 16'(d + 1), pick(0, 3), pick(2, 3), pick(0, 1)));
-      wait_beat(k, t);
-      wait_until(t + d * fab_period_ps + 50 + pick(0, 400));
+      write_and_wait(k, 16'h7000 + 16'(d + 1), d);
       clus_reset_pulse(k, clus_min_ps(k));
-      push(k, make_write(pick(0, 15), 16'h7010 + 16'(d + 1), pick(0, 3), pick(2, 3), pick(0, 1)));
-      push((k + 1) % 4, make_write(pick(0, 15), 16'h7020 + 16'(d + 1), pick(0, 3), pick(2, 3), pick(0, 1)));
+      push(k, random_write(16'h7010 + 16'(d + 1)));
+      push((k + 1) % 4, random_write(16'h7020 + 16'(d + 1)));
       wait_quiet(24);
     end
     for (int d = 0; d < 9; d++) begin
       k = d % 4;
-      push(k, make_write(pick(0, 15), 16'h7100 + 16'(d + 1), pick(0, 3), pick(2, 3), pick(0, 1)));
-      wait_beat(k, t);
-      wait_until(t + d * fab_period_ps + 50 + pick(0, 400));
+      write_and_wait(k, 16'h7100 + 16'(d + 1), d);
       fab_reset_pulse(fab_min_ps());
-      push(k, make_write(pick(0, 15), 16'h7110 + 16'(d + 1), pick(0, 3), pick(2, 3), pick(0, 1)));
+      push(k, random_write(16'h7110 + 16'(d + 1)));
       wait_async();
       wait_quiet(24);
     end
 
     progress("reset: apb_rst_n swept over an image transfer");
     for (int d = 0; d < 10; d++) begin
-      apb_write(MASTER_EN0, d % 2 ? 32'hFFFF_FFFF : 32'h0F0F_0F0F);
-      apb_wait(d);
-      off_edge();
+      start_image_transfer(d, 32'h0F0F_0F0F);
       apb_reset_pulse(apb_min_ps());
       read_all();
       configure(1, '1);
-      for (int p = 0; p < 4; p++) push(p, make_write(pick(0, 15), 16'h7200 + 16'(d), pick(0, 3), 2, 0));
-      wait_quiet(24);
+      write_every_port(16'h7200 + 16'(d));
     end
 
     progress("reset: fab_rst_n swept over an image transfer");
     for (int d = 0; d < 10; d++) begin
-      apb_write(MASTER_EN0, d % 2 ? 32'hFFFF_FFFF : 32'h00FF_00FF);
-      apb_wait(d);
-      off_edge();
+      start_image_transfer(d, 32'h00FF_00FF);
       fab_reset_pulse(fab_min_ps());
       wait_async();
-      for (int p = 0; p < 4; p++) push(p, make_write(pick(0, 15), 16'h7300 + 16'(d), pick(0, 3), 2, 0));
-      wait_quiet(24);
+      write_every_port(16'h7300 + 16'(d));
     end
     apb_write(MASTER_EN0, '1);
     settle();
@@ -2117,8 +2161,7 @@ module kunzum_stm_tb;
       ready_until = beats_accepted + 1 + i % 2;
       ready_mode = 3;
       while (beats_accepted < ready_until) @(posedge clk_fab);
-      fab_wait(pick(1, 6));
-      off_edge();
+      wait_off_edge(1, 6);
       fab_reset_pulse(fab_min_ps() + pick(0, 4000));
       ready_mode = 0;
       wait_async();
@@ -2172,31 +2215,22 @@ module kunzum_stm_tb;
   task automatic test_reset_together();
     int first;
     int k;
-    configure(1, '1);
-    for (int p = 0; p < 4; p++) begin
-      auto_kind[p] = AUTO_MIXED;
-      auto_gap[p] = 10;
-    end
-    ready_mode = 1;
-    ready_pct = 80;
+    start_mixed(10, 80);
 
     progress("reset_together: fab_rst_n and every clus_rst_n from one instant");
-    fab_wait(pick(150, 300));
-    off_edge();
+    wait_off_edge(150, 300);
     for (int p = 0; p < 4; p++) clus_reset_later(p, 0, clus_min_ps(p));
     fab_reset_pulse(fab_min_ps());
     wait_pulses();
     wait_async();
 
     progress("reset_together: every clus_rst_n, overlapping");
-    fab_wait(pick(150, 300));
-    off_edge();
+    wait_off_edge(150, 300);
     for (int p = 0; p < 4; p++) clus_reset_later(p, pick(0, 3000), clus_min_ps(p));
     wait_pulses();
 
     progress("reset_together: clus_rst_n across the fab_rst_n release");
-    fab_wait(pick(150, 300));
-    off_edge();
+    wait_off_edge(150, 300);
     k = pick(0, 3);
     clus_reset_later(k, fab_min_ps() - pick(500, 3000), clus_min_ps(k));
     fab_reset_pulse(fab_min_ps());
@@ -2204,50 +2238,36 @@ module kunzum_stm_tb;
     wait_async();
 
     progress("reset_together: fab_rst_n and apb_rst_n from one instant");
-    fab_wait(pick(150, 300));
-    off_edge();
+    wait_off_edge(150, 300);
     apb_reset_later(0, apb_min_ps());
     fab_reset_pulse(fab_min_ps());
     wait_pulses();
-    read_all();
-    wait_async();
-    configure(1, '1);
+    reload_after_resets();
 
     // The APB side leaves reset first, and must refuse configuration writes until the clk_fab domain does
     progress("reset_together: apb_rst_n released inside fab_rst_n");
-    fab_wait(pick(150, 300));
-    off_edge();
+    wait_off_edge(150, 300);
     fab_reset_later(0, 80 * model.fab_period_fs / 1000);
     apb_reset_pulse(apb_min_ps());
     apb_write(TRIG_EN, 32'h0000_0003);
     apb_check(STATUS);
     wait_pulses();
-    read_all();
-    wait_async();
-    configure(1, '1);
+    reload_after_resets();
 
     progress("reset_together: every reset from one instant");
-    fab_wait(pick(150, 300));
-    off_edge();
+    wait_off_edge(150, 300);
     for (int p = 0; p < 4; p++) clus_reset_later(p, 0, clus_min_ps(p));
     apb_reset_later(0, apb_min_ps());
     fab_reset_pulse(fab_min_ps());
     wait_pulses();
-    read_all();
-    wait_async();
-    configure(1, '1);
+    reload_after_resets();
     fab_wait(200);
 
     // Check that every master traces again
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet();
+    stop_and_drain();
     first = model.entries.size();
-    for (int p = 0; p < 4; p++)
-      for (int id = 0; id < 16; id++) push(p, make_write(id, channel_of(p, id, 1), STAMPED, 3, 0));
-    wait_quiet(24);
-    model.decode(1);
-    check_resumed(first, "reset_together");
+    write_every_master();
+    drain_and_check(first, "reset_together");
   endtask
 
   // An access in the first cycle after each reset ends, on ports that were idle before it: a write after a
@@ -2257,10 +2277,7 @@ module kunzum_stm_tb;
     stm_request r;
     int first;
     int previous;
-    int waited;
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet();
+    stop_and_drain();
     configure(1, '1);
     first = model.entries.size();
 
@@ -2288,16 +2305,10 @@ module kunzum_stm_tb;
       push(k, make_burst(4 + k, address(channel_of(k, 4 + k, 0), MARKED, 0), 3, 0, 11));
     apb_write(TRIG0 + 12'd8, random32());
     apb_check(STATUS);
-    waited = 0;
-    while (flush_done == previous && waited < 2000) begin
-      @(posedge clk_fab);
-      waited++;
-    end
+    wait_flush_done(previous, 2000);
     if (flush_done == previous) fail("reset_first_access", "no atb_afready within 2000 cycles of a flush request as fab_rst_n ended");
     wait_async();
-    wait_quiet(24);
-    model.decode(1);
-    check_resumed(first, "reset_first_access");
+    drain_and_check(first, "reset_first_access");
 
     // MASTER_EN1 keeps its reset value, so ports 2 and 3 stay disabled
     progress("reset_first_access: a configuration write in the first clk_apb cycle after apb_rst_n");
@@ -2309,9 +2320,7 @@ module kunzum_stm_tb;
     read_all();
     settle();
     for (int k = 0; k < 4; k++) push(k, make_write(pick(0, 15), channel_of(k, 8 + k, 0), PLAIN, 2, k % 2));
-    wait_quiet(24);
-    model.decode(1);
-    check_resumed(first, "reset_first_access", {32'd0, 32'hFFFF_FFFF});
+    drain_and_check(first, "reset_first_access", {32'd0, 32'hFFFF_FFFF});
     configure(1, '1);
   endtask
 
@@ -2319,9 +2328,7 @@ module kunzum_stm_tb;
   // and each master traces again with a C16 and a full timestamp
   task automatic test_reset_marker();
     int first;
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet();
+    stop_and_drain();
     progress("reset_marker: fab_rst_n while overflow markers are pending");
     ready_mode = 2;
     for (int k = 0; k < 4; k++)
@@ -2337,9 +2344,7 @@ module kunzum_stm_tb;
       push(k, make_write(9, channel_of(k, 9, 1), STAMPED, 3, 0));
       push(k, make_write(9, channel_of(k, 9, 1), STAMPED, 2, 1));
     end
-    wait_quiet(24);
-    model.decode(1);
-    check_resumed(first, "reset_marker");
+    drain_and_check(first, "reset_marker");
   endtask
 
   // fab_rst_n in each clk_fab cycle of a lone beat's way from the beat buffer to the ATB port, so in both
@@ -2349,9 +2354,7 @@ module kunzum_stm_tb;
     int previous;
     int offer;
     int k;
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet();
+    stop_and_drain();
 
     // Measure when a lone write is first offered
     previous = beats_accepted;
@@ -2386,10 +2389,7 @@ module kunzum_stm_tb;
     longint start_ps;
     int previous;
     int length;
-    int waited;
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet();
+    stop_and_drain();
 
     // Measure a flush with one write in flight
     push(0, make_write(2, 16'h7430, PLAIN, 2, 0));
@@ -2416,11 +2416,7 @@ module kunzum_stm_tb;
         progress("reset_flush_sweep: the flush ended before the reset");
       end else begin
         fab_reset_pulse(fab_min_ps());
-        waited = 0;
-        while (flush_done == previous && waited < 400) begin
-          @(posedge clk_fab);
-          waited++;
-        end
+        wait_flush_done(previous, 400);
         if (flush_done == previous)
           fail("reset_flush_sweep", "no atb_afready within 400 cycles of the fab_rst_n release, with atb_afvalid held");
       end
@@ -2435,17 +2431,13 @@ module kunzum_stm_tb;
   task automatic test_reset_apb_image();
     int first;
     int last;
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet(24);
+    stop_and_drain(24);
     for (int d = 0; d < 8; d++) begin
       progress($sformatf("reset_apb_image: apb_rst_n %0d clk_apb cycles after a MASTER_EN0 write", d));
       apb_write(MASTER_EN1, '1);
       apb_write(CTRL, 32'd1);
       settle();
-      apb_write(MASTER_EN0, d % 2 ? 32'hFFFF_FFFF : 32'h3C3C_3C3C);
-      apb_wait(d);
-      off_edge();
+      start_image_transfer(d, 32'h3C3C_3C3C);
       first = model.entries.size();
       push(2, make_write(pick(0, 15), 16'h7500 + 16'(d), PLAIN, 2, 0));
       push(3, make_write(pick(0, 15), 16'h7510 + 16'(d), MARKED, 3, 0));
@@ -2457,9 +2449,7 @@ module kunzum_stm_tb;
       apb_check(CTRL);
       apb_check(STATUS);
       apb_check(MASTER_EN1);
-      wait_quiet(24);
-      model.decode(1);
-      check_resumed(first, "reset_apb_image", {32'hFFFF_FFFF, 32'd0}, last);
+      drain_and_check(first, "reset_apb_image", {32'hFFFF_FFFF, 32'd0}, last);
     end
     configure(1, '1);
   endtask
@@ -2468,9 +2458,7 @@ module kunzum_stm_tb;
   // beats are lost, the other ports' beats are traced, and the port traces again
   task automatic test_reset_clus_loading();
     int first;
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet(24);
+    stop_and_drain(24);
     for (int k = 0; k < 4; k++) begin
       progress($sformatf("reset_clus_loading: clus_rst_n%0d while the crossing FIFOs wait for the image", k));
       first = model.entries.size();
@@ -2481,9 +2469,7 @@ module kunzum_stm_tb;
       clus_reset_pulse(k, clus_min_ps(k));
       push(k, make_write(12, channel_of(k, 12, 2), STAMPED, 3, 0));
       wait_async();
-      wait_quiet(24);
-      model.decode(1);
-      check_resumed(first, "reset_clus_loading");
+      drain_and_check(first, "reset_clus_loading");
     end
   endtask
 
@@ -2492,9 +2478,7 @@ module kunzum_stm_tb;
   task automatic test_reset_burst_sweep();
     longint t;
     int first;
-    stop_traffic();
-    ready_mode = 0;
-    wait_quiet(24);
+    stop_and_drain(24);
     for (int d = 0; d < 4; d++) begin
       progress($sformatf("reset_burst_sweep: fab_rst_n in clk_clus cycle %0d of a burst on port %0d", d, d));
       first = model.entries.size();
@@ -2503,9 +2487,7 @@ module kunzum_stm_tb;
       wait_until(t + d * clus_period_ps[d] + pick(50, 900));
       fab_reset_pulse(fab_min_ps());
       wait_async();
-      wait_quiet(24);
-      model.decode(1);
-      check_resumed(first, "reset_burst_sweep");
+      drain_and_check(first, "reset_burst_sweep");
     end
   endtask
 
