@@ -75,14 +75,20 @@ if {![file exists $insertion_script] && [info exists ::env(TOP_FLOW)]} {
   set insertion_script [file normalize $::env(TOP_FLOW)/../../constraints/stm_port_insertion.tcl]
 }
 source $insertion_script
+# The view's insertion is nominal, so the late delays take it with the late derate and the early ones
+# with the early derate, as a register's clock path inside the partition is timed flat. In a session
+# without a database the constraints helper can't tell the partition from a register and returns its
+# clk_clus pin as the reference, which takes the same insertion.
 foreach port {0 1 2 3} {
   set outside [at_mean_arrival clk_clus$port]
   set inside {max 0.0 min 0.0}
-  if {[lsearch -exact $outside -reference_pin] < 0} {
+  set reference [lsearch -exact $outside -reference_pin]
+  if {$reference < 0 || [get_full_name [lindex $outside $reference+1]] eq "u_port$port/clk_clus"} {
     set views [stm_port_views]
     set corners [stm_port_view_corners]
-    set inside [list max [stm_port_insertion $views [lindex $corners 0] clk_clus] \
-      min [stm_port_insertion $views [lindex $corners end] clk_clus]]
+    set inside [list max [expr {1.05 * [stm_port_insertion $views [lindex $corners 0] clk_clus]}] \
+      min [expr {0.95 * [stm_port_insertion $views [lindex $corners end] clk_clus]}]]
+    set outside [list -clock clk_clus$port]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       lappend outside -reference_pin [get_pins u_port$port/clk_clus]
     }

@@ -2,8 +2,10 @@
 #
 # write_timing_model gives each clock pin of stm_port a min_clock_tree_path and a
 # max_clock_tree_path arc: the earliest and latest arrival at the partition's
-# registers, counted from the pin. Their mean on the rising edge is the mean
-# arrival at those registers once the pin's own arrival is added.
+# registers, counted from the pin. Their midpoint on the rising edge stands in
+# for the registers' mean arrival once the pin's own arrival is added. It is
+# not the mean itself: with views written from extracted wires it lay 2.6 ps
+# (slow) and 1.1 ps (fast) above the flat mean of run stm_port-12.
 
 # The folder of the views: the flow's, or the committed copies beside the constraints
 proc stm_port_views {} {

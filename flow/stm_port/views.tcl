@@ -41,8 +41,117 @@ set ::env(PORT_VIEW) $view
 set ::clock_tree_built 1
 read_sdc $::env(PORT_ROOT)/constraints/stm_port.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires
+# extract_parasitics alone leaves every net of the timer unannotated, so the
+# model would carry pin capacitance only. Read the written SPEF back.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/stm_port_view_$view.spef
+write_spef $spef
+read_spef $spef
+
+# Check that every driver with a load is annotated
+# RCX writes no net for an unloaded output, so those drivers are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "stm_port views: no annotation summary in '[string trim $annotation]'"
+}
+set missing {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  error "stm_port views: [llength $missing] drivers with loads lack parasitics, [lindex $missing 0] first"
+}
+puts "stm_port views: $view parasitics read from $spef, $unannotated unloaded drivers without a net"
+
+# Drive the pins as the top does
+# The model's arcs are scalar, so they hold for one slew only. These are the
+# slews at the partition's pins in flat timing of runs kunzum_stm-12 and
+# stm_port-12: clock pins, and the median of the AXI inputs. typical lies
+# between the two corners.
+set pin_slews [dict get {
+  slow {clk_clus 14 clk_fab 25 data 36}
+  typical {clk_clus 12 clk_fab 23 data 26}
+  fast {clk_clus 10 clk_fab 20 data 17}
+} $view]
+set_input_transition [dict get $pin_slews clk_clus] [get_ports clk_clus]
+set_input_transition [dict get $pin_slews clk_fab] [get_ports clk_fab]
+set_input_transition [dict get $pin_slews data] [all_inputs -no_clocks]
+
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name stm_port_$view -cell_name stm_port $views/stm_port_$view.lib
-puts "stm_port views: $view model written to $views/stm_port_$view.lib"
+set lib $views/stm_port_$view.lib
+write_timing_model -library_name stm_port_$view -cell_name stm_port $lib
+
+# Check arcs with the derates
+# write_timing_model sets the SDC's derates aside, and the top derates delay
+# arcs only, never checks. Each check arc is therefore taken again from the
+# worst derated path of its input, late data against the early clock for
+# setup and the reverse for hold, as flat timing counts them. An input whose
+# worst path ends at a path delay exception keeps the model's value.
+proc derated_margins {port side rf} {
+  set margins {}
+  foreach path [find_timing_paths -path_delay $side -${rf}_from $port -group_path_count 1 -endpoint_path_count 1] {
+    if {![$path is_check] || [$path is_path_delay]} continue
+    set start [get_property [lindex [get_property $path points] 0] arrival]
+    set data [expr {[sta::time_sta_ui [$path data_arrival_time]] - $start}]
+    set clock [sta::time_sta_ui [$path target_clk_delay]]
+    set check [sta::time_sta_ui [$path margin]]
+    set margin [expr {$side eq "max" ? $data - $clock + $check : $clock - $data + $check}]
+    set name [get_name [$path target_clk]]
+    if {![dict exists $margins $name] || $margin > [dict get $margins $name]} {
+      dict set margins $name $margin
+    }
+  }
+  return $margins
+}
+
+set channel [open $lib]
+set text [read $channel]
+close $channel
+set replaced 0
+set kept {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  set start [string first "pin(\"$name\")" $text]
+  set end [string first "\n    \}" $text $start]
+  set block [string range $text $start $end]
+  if {$start < 0 || [string first "timing()" $block] < 0} continue
+  foreach {side type} {max setup_rising min hold_rising} {
+    foreach rf {rise fall} {
+      set margins [derated_margins $port $side $rf]
+      set arc 0
+      while {[set arc [string first "timing() \{" $block [expr {$arc + 1}]]] >= 0} {
+        set close [string first "\n      \}" $block $arc]
+        set timing [string range $block $arc $close]
+        if {![regexp "timing_type : $type;" $timing] || ![regexp {related_pin : "(\w+)";} $timing -> clock]} continue
+        if {![dict exists $margins $clock]} {
+          lappend kept "$name $type $rf $clock"
+          continue
+        }
+        set value [format %.5f [dict get $margins $clock]]
+        set updated [regsub "(${rf}_constraint\\(scalar\\) .\\s*values\\(\")\[-0-9.eE\]+" $timing "\\1$value"]
+        set block [string replace $block $arc $close $updated]
+        incr replaced
+      }
+    }
+  }
+  set text [string replace $text $start $end $block]
+}
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
+puts "stm_port views: $view check arcs derated: $replaced replaced, [llength $kept] kept from the model"
+foreach arc $kept {
+  puts "stm_port views: $view kept $arc"
+}
+puts "stm_port views: $view model written to $lib"
