@@ -71,6 +71,17 @@ proc read_mode {mode} {
     unset ::env($switch)
     read_sdc $::env(ECO_FUNC_SDC)
     set ::env($switch) $saved
+
+    # Leave hold to and from divided clocks to single-corner sessions
+    # With both corners loaded, the timer gives a divided clock the other corner's latency up to its
+    # divider. It read hold misses of up to 102 ps at clk_atb and atb_clk where a session of one corner
+    # found none, and their repair put in 2,991 buffers (run kunzum_stm-14). The tree stage
+    # repairs these paths one corner at a time, and the final figures check them the same way.
+    if {[info exists ::env(ECO_DIVIDED_CLOCKS)] && $::env(ECO_DIVIDED_CLOCKS) ne ""} {
+      set divided [get_clocks $::env(ECO_DIVIDED_CLOCKS)]
+      set_false_path -hold -from $divided
+      set_false_path -hold -to $divided
+    }
   } else {
     read_sdc $::env(ECO_SHIFT_SDC)
     free_clock_gates $::label
