@@ -71,6 +71,11 @@ the tree stage in this run was ``-balance_levels``, which is therefore taken
 out of ``flow/stm_port/cts.tcl``. The partition must be rebuilt from its tree
 stage, and its committed views stay those of run stm_port-12.
 
+The rebuilt tree of run stm_port-14 left the same clock pin open without
+``-balance_levels``. The cause is the builder's latency balancing, which
+wired its delay buffer to only one of the two gates of that encoder state;
+the tree stage now reconnects such a gate and stops on any open clock pin.
+
 .. list-table::
    :header-rows: 1
 

@@ -268,6 +268,28 @@ dict for {leaf pins} $leaf_pins {
 estimate_parasitics -placement
 puts "cts: $count late clk_fab leaves driven through a buffer on their branch"
 
+# Delay the clock gates whose registers come early
+# The builder's latency balancing left the gate of u_apb_regs/g_copy[1] on the leaf net while the
+# other copies' gates got a delay buffer, so its registers came 58 ps before theirs (run
+# kunzum_stm-14). A gate whose registers come more than TOP_CTS_GATE_MARGIN before the mean of the
+# top's clk_fab registers gets delay buffers at its clock pin.
+set fab_mean [lindex [arrival_spread [register_clock_pins clk_fab] clk_fab slow] 2]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set ::gate_sinks [sinks_behind [[$inst findITerm GCLK] getNet]]
+  set spread [arrival_spread $::gate_sinks clk_fab slow]
+  if {![llength $spread] || [lindex $spread 2] > $fab_mean - $::env(TOP_CTS_GATE_MARGIN)} {
+    continue
+  }
+  delay_to_aim [list [$inst findITerm CLK]] $fab_mean {lindex [arrival_spread $::gate_sinks clk_fab slow] 2} \
+    "[$inst getName] registers"
+  incr gates
+}
+puts "cts: $gates clk_fab clock gates delayed to the register mean"
+
 # Hang each SRAM's clock pins on a buffer beside the nearest leaf buffer of the register tree
 # Only leaves fed from the root through repeaters alone qualify. A leaf behind a clock gate would clock
 # the SRAM with that gate's enable.
