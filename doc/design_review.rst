@@ -195,11 +195,11 @@ shows the result.
        the partitions. Its hold repair put about 330 ps of hold cells on each
        AXI input, and flat timing missed setup by 262.7 ps.
      - high
-     - The top's reference is the partition's clk_clus pin plus the mean
-       insertion of the partition's timing view at the corner. The views'
-       insertion is still 34 ps below flat timing's, which stays open.
+     - The top's reference is the partition's clk_clus pin plus the
+       insertion of the partition's timing view at the corner, with the late
+       and early derates. The views now carry the routed wires (I9).
      - run kunzum_stm-13 (1,326 functional hold buffers after the tree
-       against 1,903); flat timing not run on it
+       against 1,903); flat timing of run kunzum_stm-15
    * - I3
      - Shift-mode hold failed at paths that shift never uses: functional D
        pins of scan flops, inputs that the tester holds, and the reset
@@ -215,10 +215,9 @@ shows the result.
        58 ps gap between the free and gated clk_fab branches.
      - medium
      - A fan-out limit of 32 in the flow and a timing ECO on the routed
-       database. Balancing the tree across the clock gates' levels left one
-       gate's clock pin unconnected and was taken out, so the branch gap is
-       open.
-     - run stm_port-13 (not usable, see its record)
+       database. The gap between the branch means after the tree is 31 ps
+       (270.5 to 301.8 ps at the slow corner) and is open.
+     - run stm_port-14 (setup met at sign-off)
    * - I5
      - Slew exceeded the Liberty's 0.32 ns on 53 partition pins and 22 top
        pins after routing.

@@ -126,6 +126,14 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0
      - not measured
+   * - `stm_port-14 <stm_port-14.rst>`_
+     - GDS, SIGNOFF PASS
+     - 0.004
+     - 0.000
+     - 0.010 (shift)
+     - 0
+     - 0
+     - 3,445 (57.2%)
    * - `kunzum_stm-1 <kunzum_stm-1.rst>`_
      - detailed placement (pin access failed)
      - -0.003
@@ -230,6 +238,14 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0 (router, before the ECO)
      - not measured
+   * - `kunzum_stm-14 <kunzum_stm-14.rst>`_
+     - GDS in trial c, on the stm_port-12 partition, not signed off
+     - 0.012 (flow, slow)
+     - 0.000
+     - 0.010 (shift 0.010), flow
+     - 0
+     - 0 (router)
+     - 3,809 (flow)
 
 From stm_port-10 on, a partition row that reached GDS gives the sign-off
 run's figures: setup WNS and TNS in the functional mode at the slow corner,

@@ -19,16 +19,16 @@ kunzum_stm,wire_length_um,300527
 stm_port,bench_atb_latency_cycles,15
 stm_port,bench_atb_writes_per_kcycle,1476
 stm_port,bench_trigger_latency_cycles,4
-stm_port,cell_area_um2,3428.18
+stm_port,cell_area_um2,3444.98
 stm_port,core_area_um2,6065.28
 stm_port,die_area_um2,6429.2
-stm_port,excepted_endpoints,258
-stm_port,exceptions,18
-stm_port,hold_slack_ns,-0.026879
+stm_port,excepted_endpoints,4207
+stm_port,exceptions,21
+stm_port,hold_slack_ns,0.00973
 stm_port,max_delays_ns,0.9375
 stm_port,period_ns,0.9375
-stm_port,power_mw,7.22842
-stm_port,setup_slack_ns,-0.017012
+stm_port,power_mw,7.21917
+stm_port,setup_slack_ns,0.003823
 stm_port,synth_cells,18705
-stm_port,timed_endpoints,19127
-stm_port,wire_length_um,147109
+stm_port,timed_endpoints,17720
+stm_port,wire_length_um,147925

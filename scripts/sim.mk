@@ -54,7 +54,7 @@ xprop-case:
 	$(call xprop_run,xprop-case,'-DXPROP_CASE="$(XPROP_CASE_FILE)"')
 
 # Scan shift through every chain of a gate-level netlist
-PORT_SCAN_ODB ?= build/snap/stm_port/3_place.odb
+PORT_SCAN_ODB ?= build/stm_port/results/asap7/stm_port/base/6_final.odb
 PORT_SCAN_NETLIST ?= $(SIM_DIR)/stm_port.v
 PORT_SCAN_SIMULATOR ?= icarus
 TOP_SCAN_ODB ?= build/kunzum_stm/results/asap7/kunzum_stm/base/6_final.odb

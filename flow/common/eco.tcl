@@ -159,6 +159,19 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_mode repair
 puts "$label: repaired functional timing, [elapsed]"
 
+# Repair shift hold once more where the level asks for it
+# The functional setup repair can swap out hold buffers that shift needs. At the top it replaced the
+# four on the enable of the ATB output clock gate, whose clock comes about 600 ps later in shift, and
+# left shift hold at -77.8 ps (run kunzum_stm-15).
+if {[info exists ::env(ECO_SHIFT_AGAIN)] && $::env(ECO_SHIFT_AGAIN)} {
+  read_mode shift
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  report_mode repair
+  read_mode func
+  report_mode repair
+  puts "$label: repaired shift hold again, [elapsed]"
+}
+
 # Legalize the new and resized cells only
 # They keep two sites from their neighbours. Placed against an old flop, a hold buffer took the
 # access point of its SE pin (DRT-1231), and the router, started again, left hundreds of

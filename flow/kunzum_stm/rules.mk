@@ -127,7 +127,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.md5 flow/common/eco.tcl flow/common/eco_extract.tcl \
   flow/common/clock_gates.tcl constraints/kunzum_stm.func.sdc constraints/kunzum_stm.shift.sdc constraints/stm_port_insertion.tcl
 TOP_ECO_VARS = ECO_FUNC_SDC=$(abspath constraints/kunzum_stm.func.sdc) \
-  ECO_SHIFT_SDC=$(abspath constraints/kunzum_stm.shift.sdc) ECO_FLOW_SWITCH=TOP_FLOW ECO_DIVIDED_CLOCKS="clk_atb atb_clk"
+  ECO_SHIFT_SDC=$(abspath constraints/kunzum_stm.shift.sdc) ECO_FLOW_SWITCH=TOP_FLOW ECO_DIVIDED_CLOCKS="clk_atb atb_clk" ECO_SHIFT_AGAIN=1
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/kunzum_stm/base
 $(TOP_STAMPS)/eco.md5: $(TOP_RESULTS)/5_route.odb top-force
 	$(call top-stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_VARS))
