@@ -187,8 +187,7 @@ shows the result.
      - medium
      - Each partition's SRAM group is split, so that the die is sized to
        about 2:3 at the same area and utilization (the plan, Die outline).
-     - run kunzum_stm-13 (0.663 at the floorplan); the goals check has not
-       run on it
+     - run kunzum_stm-15 (42,360 um2 and 0.663, goals met at sign-off)
    * - I2
      - The top counted the AXI budgets from a clk_clus arrival of 0 ps, as it
        has no clk_clus register, while the registers sit 205 ps later inside
@@ -224,27 +223,67 @@ shows the result.
      - medium
      - repair_design aims 20% below the limit in the flow and once more on
        the extracted wires in the ECO.
-     - run stm_port-13; run kunzum_stm-13 up to the ECO's repair
+     - runs stm_port-14 and kunzum_stm-15 (no pin over at sign-off)
    * - I6
      - Static drop at the top was 3.52% against its 2.5% share, at the east
        SRAM column, which the M9 straps at a 21.6 um pitch did not reach.
      - high
      - M8 and M9 at 10.8 um with a pair over the SRAM column, and straps of
        their own from each SRAM's M4 stripes up to M8.
-     - not measured yet: run kunzum_stm-13 stopped before its final stage
+     - run kunzum_stm-15 (0.82% VDD, 0.95% VSS at sign-off)
    * - I7
      - clk_fab skew through both levels was 106.4 ps at the slow corner
        because the partitions' flops came out later than the top's after
        extraction.
      - medium
      - A balancing edit in the top's ECO stopped the parasitics estimator
-       twice and was taken out. Open.
-     - run kunzum_stm-13 (104.8 ps estimated in the ECO session)
+       twice and was taken out. The tree stage now delays early clock gates
+       (I11), which is not enough after routing. Open.
+     - run kunzum_stm-15 (112.4 ps slow, 90.9 ps fast, ``make clock-tree``)
    * - I8
      - Neither level had a timing ECO on the routed database.
      - medium
      - ``make port-eco`` and ``make top-eco`` write the database that the
        final stage and sign-off read. The partition routes every net again
        from its guides, since its incremental route did not converge.
-     - run stm_port-13 (its ECO routed clean); run kunzum_stm-13 stopped
-       in the ECO's route
+     - run stm_port-13 (its ECO routed clean); runs stm_port-14 and
+       kunzum_stm-15
+   * - I9
+     - The partition's timing views carried no wires: the view session
+       extracted the routed parasitics but never read them, so the AXI setup
+       arcs were up to 74 ps short of flat timing and the clk_clus insertion
+       19 ps low.
+     - high
+     - The view session writes the extraction as SPEF and reads it back, stops
+       on a loaded driver without parasitics, drives the pins with the slews
+       that the top gives them and takes the check arcs again with the
+       derates that write_timing_model sets aside.
+     - views of run stm_port-14; agreement within 3.2 ps (fast) and 9.7 ps
+       (slow) on the stm_port-12 database
+   * - I10
+     - The ECO's session, with both corners loaded, gave clk_atb the other
+       corner's latency up to its divider, read up to 102 ps of hold misses
+       that one corner at a time does not show, and put in 2,991 needless
+       hold buffers.
+     - high
+     - The ECO leaves hold to and from clk_atb and atb_clk to the tree
+       stage's single-corner sessions.
+     - run kunzum_stm-14 (96 cells changed by the ECO instead of 3,070)
+   * - I11
+     - The tree builder's latency balancing left a clock gate out of the delay
+       buffer meant for its group: unconnected in the partition (16 registers
+       without a clock) and on the undelayed leaf net at the top (150
+       registers 58 ps early).
+     - high
+     - The partition's tree stage joins an unclocked gate to its nearest
+       delayed neighbour's net and stops on any open clock pin; the top's
+       delays a gate whose registers come more than 15 ps before the mean.
+     - runs stm_port-14 and kunzum_stm-14
+   * - I12
+     - The functional setup repair swapped out the hold buffers on the
+       enable of the ATB output clock gate, whose clock comes about 600 ps
+       later in shift, and left shift hold at -77.8 ps.
+     - medium
+     - The top's ECO repairs shift hold once more after the functional
+       repairs.
+     - run kunzum_stm-15

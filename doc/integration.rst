@@ -3,40 +3,79 @@ Kunzum-STM integration guide
 
 Kunzum-STM reaches the chip as one hard macro, ``kunzum_stm``. It contains the
 four ``stm_port`` partitions along its west edge, 16 fakeregfile_128x64 SRAM
-macros in its east half and the shared logic between them, on a single VDD and
-VSS supply. The ports, the packet stream, the registers and the effect of each
+macros in a north and a south cluster at its east edge and the shared logic
+between them, on a single VDD and VSS supply. The ports, the packet stream, the registers and the effect of each
 reset on traffic in flight are given in the *Kunzum-STM interface* document
 (Ports, Packet stream, Registers and Resets), and this guide does not repeat
 them.
 
-The figures come from the routed top of run kunzum_stm-12, which contains the
-partition database of run stm_port-12. Neither level is signed off, and the
-outline of kunzum_stm-12 is wider than the specification's aspect goal
-allows, so the size, the pin positions, the insertion and the power will
-change. Each table of measured figures names its run, so that you can
-replace it from the final one.
+The outline, the placements, the pins and the scan chains are those of the
+routed top of run kunzum_stm-15, on its 2:3 outline, which contains the
+partition database of run stm_port-14. The power, drop, timing and insertion
+of the top come from the sign-off report of run kunzum_stm-15. The partition
+is signed off (SIGNOFF PASS, run stm_port-14), and its own figures come from
+that run. The top is not signed off, because its sign-off verdict is FAIL on
+the clock checks (Open items). The insertion through both levels comes from
+``make clock-tree`` on run kunzum_stm-15. Each table of measured figures names
+its run, and a few still give run kunzum_stm-12, whose outline was
+179.712 x 235.440 um.
 
 Outline and pins
 ----------------
 
-.. list-table:: Macro outline (run kunzum_stm-12)
+.. list-table:: Macro outline (run kunzum_stm-15)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Width
-     - 179.712 um
+     - 167.616 um
    * - Height
-     - 235.440 um
+     - 252.720 um
    * - Area
-     - 42,311 um2
+     - 42,360 um2
    * - Width over height
-     - 0.76 (the specification's goal is 0.62 to 0.71)
+     - 0.663 (the specification's goal is 0.62 to 0.71)
    * - Core
      - the die less one 0.27 um row at the north and south edges
-   * - Partitions
-     - four of 114.48 x 56.16 um at x = 5.184 um, ``u_port0`` at the north
-       (run stm_port-12)
+
+The four partitions, each 114.48 x 56.16 um (run stm_port-14), stand in a
+column along the west edge behind a strip of top rows 5.184 um wide, with
+``u_port0`` at the north. A column of top logic lies east of them. The 16
+SRAMs stand against the east edge in a north and a south cluster of three
+rows each, and the ATB and trigger pins lie between the two clusters.
+
+.. list-table:: Placements, lower left to upper right (run kunzum_stm-15)
+   :header-rows: 1
+
+   * - Instances
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_port0``
+     - R0
+     - 5.184 to 119.664
+     - 179.280 to 235.440
+   * - ``u_port1``
+     - R0
+     - 5.184 to 119.664
+     - 123.120 to 179.280
+   * - ``u_port2``
+     - R0
+     - 5.184 to 119.664
+     - 66.960 to 123.120
+   * - ``u_port3``
+     - R0
+     - 5.184 to 119.664
+     - 10.800 to 66.960
+   * - North SRAM cluster, banks 0 to 3 (8 macros)
+     - R0 and MY
+     - 132.516 to 167.606
+     - 151.392 to 252.384
+   * - South SRAM cluster, banks 4 to 7 (8 macros)
+     - R0 and MY
+     - 132.516 to 167.606
+     - 0.288 to 101.280
 
 Place the macro in R0, as it was built. The pin edges, the north-to-south
 order of the clusters and the directions of the power straps below assume
@@ -52,7 +91,7 @@ Each signal pin is a 0.024 x 0.24 um shape at the die edge, on M4 at the west
 and east edges and on M5 at the north and south edges. Positions are pin
 centres measured from the lower left corner of the macro.
 
-.. list-table:: Signal pins (run kunzum_stm-12)
+.. list-table:: Signal pins (run kunzum_stm-15)
    :header-rows: 1
 
    * - Edge
@@ -63,22 +102,22 @@ centres measured from the lower left corner of the macro.
    * - West
      - M4
      - ``axi0_*``, ``clk_clus0``, ``clus_rst_n0`` (152)
-     - y 174.828 to 226.956
+     - y 181.308 to 233.436
      - level with the partition pins
    * - West
      - M4
      - cluster 1 (152)
-     - y 118.668 to 170.796
+     - y 125.148 to 177.276
      - as above
    * - West
      - M4
      - cluster 2 (152)
-     - y 62.508 to 114.636
+     - y 68.988 to 121.116
      - as above
    * - West
      - M4
      - cluster 3 (152)
-     - y 6.348 to 58.476
+     - y 12.828 to 64.956
      - as above
    * - North
      - M5
@@ -97,13 +136,13 @@ centres measured from the lower left corner of the macro.
      - 1.152
    * - East
      - M4
-     - ATB master (144), ``atb_clk`` at y 117.324
-     - y 109.740 to 123.468
+     - ATB master (144), ``atb_clk`` at y 127.020
+     - y 119.436 to 133.164
      - 0.096
    * - East
      - M4
      - ``trig_out`` (4)
-     - y 124.524 to 124.812
+     - y 134.220 to 134.508
      - 0.096
    * - South
      - M5
@@ -115,10 +154,10 @@ Power
 -----
 
 The supply pins are the M9 straps of the power grid. Each strap is 1.6 um
-wide and runs from y = 0.261 to 235.179 um, and the straps of each net repeat
-every 21.6 um.
+wide and runs from y = 0.261 to 252.459 um, and the straps of each net repeat
+every 10.8 um.
 
-.. list-table:: Supply pins (run kunzum_stm-12)
+.. list-table:: Supply pins (run kunzum_stm-15)
    :header-rows: 1
 
    * - Net
@@ -127,14 +166,14 @@ every 21.6 um.
      - Centres (x, um)
    * - VDD
      - M9
-     - 8
-     - 7.2 to 158.4
+     - 15
+     - 13.826 to 165.026
    * - VSS
      - M9
-     - 9
-     - 4.0 to 176.8
+     - 15
+     - 10.626 to 161.826
 
-Your grid must contact each of the 17 straps along its length. The routed
+Your grid must contact each of the 30 straps along its length. The routed
 database also lists the ends of the M1, M2, M6 and M8 stripes at the west and
 east edges as supply pin shapes. The drop analysis feeds the grid at the M9
 straps alone, so do not use those edge shapes as the connection.
@@ -153,19 +192,16 @@ of these figures.
      - Run
    * - ``stm_port``
      - 0.5%
-     - 0.21% (1.5 mV)
-     - stm_port-12
+     - 0.21% on VSS (1.46 mV), 0.17% on VDD (1.19 mV)
+     - stm_port-14
    * - ``kunzum_stm`` grid
      - 2.5%
-     - 3.52% on VDD (24.6 mV at ``u_bank5``), 2.91% on VSS (20.4 mV)
-     - kunzum_stm-12
+     - 0.95% on VSS (6.67 mV), 0.82% on VDD (5.76 mV at ``u_bank6``)
+     - kunzum_stm-15
    * - Both levels
      - 3%
-     - 3.73%
-     - kunzum_stm-12 and stm_port-12, ``make ir-measure``
-
-The worst drop is in the SRAM column, and the macro does not yet meet the
-limit.
+     - 1.16%
+     - kunzum_stm-15 and stm_port-14, ``make ir-measure``
 
 .. list-table:: Power on the workload (bench ``+test=workload``, functional mode, typical corner)
    :header-rows: 1
@@ -174,20 +210,20 @@ limit.
      - Power
      - Run
    * - Whole macro
-     - 167.9 mW
-     - kunzum_stm-12
+     - 168.2 mW
+     - kunzum_stm-15
    * - Clock network, registers and logic of the top
-     - 5.2, 4.5 and 3.3 mW
-     - kunzum_stm-12
+     - 5.6, 4.6 and 3.2 mW
+     - kunzum_stm-15
    * - Four partitions
-     - 28.9 mW (7.228 mW each, of which 0.06 mW leakage)
-     - stm_port-12
+     - 28.9 mW (7.219 mW each, of which 0.06 mW leakage)
+     - stm_port-14
    * - 16 SRAM macros
-     - 126.0 mW (154.9 mW for all macros less the partitions)
-     - kunzum_stm-12
+     - 126.0 mW (154.9 mW for all macros, less the four partitions)
+     - kunzum_stm-15
    * - Leakage of the whole macro
      - 2.2 mW
-     - kunzum_stm-12
+     - kunzum_stm-15
 
 The workload runs for 14,742 ns. Activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAM's power rests on its
@@ -264,22 +300,22 @@ the AXI ports the registers are inside the partitions.
      - Run
    * - clk_fab
      - clk_fab registers of the top
-     - 371.8
-     - 283.0
-     - 236.8
-     - kunzum_stm-12, sign-off
+     - 420.3
+     - 320.8
+     - 270.1
+     - kunzum_stm-15, sign-off
    * - clk_atb, from ``clk_fab``
      - clk_atb registers
-     - 374.6
-     - 276.3
-     - 223.7
-     - kunzum_stm-12, sign-off
+     - 378.9
+     - 279.6
+     - 226.8
+     - kunzum_stm-15, sign-off
    * - clk_apb
      - clk_apb registers
-     - 163.4
-     - 123.8
-     - 103.7
-     - kunzum_stm-12, sign-off
+     - 118.4
+     - 89.3
+     - 74.6
+     - kunzum_stm-15, sign-off
    * - clk_clus{k}
      - clk_clus registers of ``u_port{k}``
      - 205.4 (clk_clus3)
@@ -288,16 +324,16 @@ the AXI ports the registers are inside the partitions.
      - kunzum_stm-12, ``make flat-sta``
    * - scan_clk
      - registers of the top, shift mode
-     - 704.6
-     - 539.0
-     - 448.4
-     - kunzum_stm-12, sign-off
+     - 682.6
+     - 521.0
+     - 432.2
+     - kunzum_stm-15, sign-off
 
 The sign-off means leave out the partitions and the SRAMs, whose clock pins
 are macro pins at the top. The flat run reads both netlists with their
 sign-off parasitics and finds the partitions' registers.
 
-.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-12, ``make clock-tree``)
+.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-15, ``make clock-tree``)
    :header-rows: 1
 
    * - Clock
@@ -307,34 +343,34 @@ sign-off parasitics and finds the partitions' registers.
      - Fast skew
      - Limit, insertion and skew
    * - clk_fab
-     - 346.1 to 452.5
-     - 106.4
-     - 210.6 to 291.0
-     - 80.3
+     - 365.3 to 477.7
+     - 112.4
+     - 225.7 to 316.6
+     - 90.9
      - 595 and 100
    * - clk_atb, from ``clk_fab``
-     - 371.2 to 398.6
-     - 27.5
-     - 221.0 to 233.2
-     - 12.2
+     - 375.5 to 394.1
+     - 18.5
+     - 220.7 to 234.1
+     - 13.3
      - 420 and 80
    * - clk_clus, from the partition pin
-     - 136.2 to 154.6
-     - 18.4
-     - 80.1 to 90.4
-     - 10.3
+     - 136.8 to 153.3
+     - 16.5
+     - 81.8 to 95.1
+     - 13.3
      - 350 and 80
    * - clk_apb
-     - 159.2 to 183.2
-     - 24.0
-     - 99.8 to 118.5
-     - 18.7
+     - 116.0 to 130.4
+     - 14.4
+     - 72.1 to 79.2
+     - 7.1
      - 350 and 80
 
-At the slow corner clk_fab reaches the registers of the top at 346.1 to
-415.1 ps and those of the partitions at 401.4 to 452.5 ps, and its skew
-exceeds the limit. In shift mode scan_clk reaches the registers 671.8 to
-969.0 ps after the ``scan_clk`` port at the slow corner.
+At the slow corner clk_fab reaches the registers of the top at 365.3 to
+477.7 ps and those of the partitions at 401.5 to 444.2 ps, and its skew
+exceeds the limit. The earliest top registers are those behind the
+configuration copies' clock gates, and the latest is a lockup latch.
 
 Port budgets
 ------------
@@ -392,7 +428,7 @@ loaded with 5 fF.
 The ATB outputs are checked for hold against ``atb_clk`` at the pin of the
 macro. Any delay that the chip adds to ``atb_clk`` on the way to the sink,
 beyond that of the data wires, comes out of their hold margin, which is
-+58.9 ps at the fast corner (run kunzum_stm-12).
++64.8 ps at the fast corner (run kunzum_stm-15).
 
 Note that the AXI budgets are not yet met against their reference. The top
 has no clk_clus register outside the partitions, so run kunzum_stm-12 timed
@@ -459,7 +495,7 @@ the top into a partition, and adds no shift cycle. The chains run through the
 QN outputs of the flops, so the data is inverted along the way. Take the
 expected values from the routed netlist, as the shift simulation does.
 
-.. list-table:: Scan chains, counted on the routed databases of runs kunzum_stm-12 and stm_port-12
+.. list-table:: Scan chains, counted on the routed databases of runs kunzum_stm-15 and stm_port-14
    :header-rows: 1
 
    * - Chain
@@ -484,13 +520,13 @@ expected values from the routed netlist, as the shift simulation does.
      - 569
      - ``u_port1`` chain 0
      - 2,337
-     - 6
+     - 4
      - 2,906
    * - 3
      - 569
      - ``u_port1`` chain 1
      - 2,336
-     - 3
+     - 4
      - 2,905
    * - 4
      - 568
@@ -508,7 +544,7 @@ expected values from the routed netlist, as the shift simulation does.
      - 569
      - ``u_port3`` chain 0
      - 2,337
-     - 4
+     - 2
      - 2,906
    * - 7
      - 569
@@ -535,7 +571,9 @@ carries scan_clk in shift mode. In functional operation hold ``scan_mode`` and
 
 ``make top-scan-sim`` shifted every chain of the routed netlist of
 kunzum_stm-12, with the partition's routed netlist under each ``u_port{k}``,
-and passed all eight. Only shift is constrained. Capture, with ``scan_mode``
+and passed all eight. The chains of runs kunzum_stm-15 and stm_port-14 in the
+table were counted on their databases, and only the partition's two were
+shifted in simulation (``make port-scan-sim``). Only shift is constrained. Capture, with ``scan_mode``
 at 1 and ``scan_en`` at 0, has no constraints and was not timed, and no test
 patterns or fault coverage have been produced.
 
@@ -544,11 +582,11 @@ Timing views
 
 The macro is timed in two modes at three corners. The slow, typical and
 fast corners use the SS, TT and FF libraries with one set of RC rules, so the
-extracted wire capacitance is the same at each (52.9 pF in run
-kunzum_stm-12). Cells and nets get 5% derates, early and late, and the SRAM
+extracted wire capacitance is the same at each (64.0 pF in run
+kunzum_stm-15). Cells and nets get 5% derates, early and late, and the SRAM
 macros 10%.
 
-.. list-table:: Modes and worst slack (run kunzum_stm-12)
+.. list-table:: Modes and worst slack (run kunzum_stm-15, sign-off)
    :header-rows: 1
 
    * - Mode
@@ -559,18 +597,33 @@ macros 10%.
    * - func
      - 0, 0
      - clk_fab, clk_atb, atb_clk, clk_clus0 to clk_clus3, clk_apb
-     - +16.4 ps (slow)
-     - +0.7 ps (fast)
+     - +29.9 ps (slow)
+     - +9.1 ps (fast)
    * - shift
      - 1, 1
      - scan_clk
-     - +1,611.6 ps (slow)
-     - -36.6 ps (slow), -14.8 ps (fast), and -13.3 ps at ``atb_clk`` (fast)
+     - +1,362.2 ps (slow)
+     - +10.0 ps (fast)
 
-The shift-mode hold misses start at the AXI inputs and end at the AXI pins of
-the partitions. The shift constraints of kunzum_stm-12 still timed each input
-with the tester's budget, and these inputs are among those that the tester
-holds constant.
+Every mode meets setup and hold at the three corners, and no pin exceeds the
+slew limit of 0.32 ns (worst 0.295 ns, slow). The top times the partitions
+through their views.
+
+The partition was signed off on its own in the same modes and corners. No
+pin of it exceeds the slew limit of 0.32 ns (worst 0.253 ns, slow).
+
+.. list-table:: Worst slack of ``stm_port`` (run stm_port-14, sign-off)
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup
+     - Worst hold
+   * - func
+     - +3.8 ps (slow)
+     - +11.1 ps (fast)
+   * - shift
+     - +3,436.1 ps (slow)
+     - +9.7 ps (fast)
 
 ``make handoff`` collects what the chip needs under ``build/handoff``.
 
@@ -633,20 +686,19 @@ What the chip provides
 Open items
 ----------
 
-- Neither level is signed off. Sign-off of the top is OPEN on shift-mode
-  hold, slew (22 pins up to 0.372 ns against 0.32 ns) and static drop (run
-  kunzum_stm-12). Sign-off of the partition is OPEN on setup (-17.0 ps),
-  shift-mode hold (-26.9 ps), removal (-5.3 ps) and slew (53 pins up to
-  0.352 ns) (run stm_port-12).
-- The static drop of both levels is 3.73% against 3%, at the SRAM column,
-  and the grid of the top has not been reworked for it.
-- The width over height of 0.76 is outside the specification's 0.62 to 0.71,
-  because the partition column and the SRAM row set the width of that
-  outline.
-- The AXI budgets are met only against the port edge, and the hold cells on
-  the AXI inputs are open.
-- clk_fab skew through both levels is 106.4 ps against 100 ps. The tree of
-  the top balances the partition pins to the insertion of the views, and the
-  extracted partition trees come out later.
-- No LEF abstract or Liberty model of ``kunzum_stm`` is produced, because
-  ``make handoff`` writes them for the partition only.
+- The top is not signed off. The verdict of run kunzum_stm-15 is FAIL on
+  the clocks: at the slow corner one of the 53 clk_fab port registers
+  (``u_apb_regs/g_copy[0].master_en[4]``, 365.5 ps) lies 54.8 ps from the
+  mean of 420.3 ps against a limit of 46.9 ps, and 15 register clock pins
+  exceed the 60 ps clock slew limit (worst 95.5 ps at
+  ``u_apb_regs/g_copy[1].master_en[11]``). Its port-budget check of the
+  constraints stays open on the AXI ports, as Port budgets describes. The
+  partition is signed off (SIGNOFF PASS, run stm_port-14).
+- Flat timing of runs kunzum_stm-15 and stm_port-14 meets the AXI paths
+  (setup +282.8 ps, hold +18.4 ps) and every mode and corner but one
+  functional hold path at the fast corner (-0.6 ps, from ``u_port0/pkt_word[103]``).
+- clk_fab skew through both levels is 112.4 ps at the slow corner against
+  100 ps (run kunzum_stm-15), set by the configuration copies' gated
+  branches, which come out early after routing.
+- The hand-off views (``make handoff``) and their check (``make check-views``)
+  have not been rebuilt from runs stm_port-14 and kunzum_stm-15.

@@ -246,6 +246,14 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0 (router)
      - 3,809 (flow)
+   * - `kunzum_stm-15 <kunzum_stm-15.rst>`_
+     - GDS, SIGNOFF FAIL (clocks), sdc open on a tool row
+     - 0.030
+     - 0.000
+     - 0.009 (shift 0.010)
+     - 0
+     - 0
+     - 3,809 (51.1%)
 
 From stm_port-10 on, a partition row that reached GDS gives the sign-off
 run's figures: setup WNS and TNS in the functional mode at the slow corner,
