@@ -161,6 +161,76 @@ clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_
   -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none
 set register_tops [lmap iterm [$fab_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
+# Legalize the trees before they are measured
+# The builder moves each clock gate to the middle of its registers and sets its buffers at the branch
+# points, some of which lie on a partition. Legalized only after the repairs, the gates of
+# u_apb_regs/g_copy[0] and [1] moved 15 to 19 um off the partition, which made their registers 27 to
+# 37 ps earlier than the balancing below had measured, and two leaf buffers of g_copy[1] came to rest
+# on the partition's east edge, 60 um from their registers in the north rows, with 95.5 ps of clock
+# slew at the typical corner after routing (run kunzum_stm-15).
+detailed_placement
+
+# Bring each leaf buffer that legalization took away from its registers back to them
+# A leaf drives registers and the builder's dummy loads alone. One more than TOP_CTS_LEAF_REACH from
+# the middle of its registers is set down there with its dummy loads, and legalized again.
+proc leaf_moves {} {
+  set moves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+      } elseif {[regexp {^(SDF|DFF|DLL)} [[$load getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || ![llength $sinks]} {
+      continue
+    }
+    set points [lmap iterm $sinks {iterm_center $iterm}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lassign [inst_center $inst] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance > $::env(TOP_CTS_LEAF_REACH)} {
+      lappend moves [list $inst $dummies $x $y $distance]
+    }
+  }
+  return $moves
+}
+set moves [leaf_moves]
+set farthest 0.0
+foreach move $moves {
+  lassign $move inst dummies x y distance
+  set farthest [expr {max($farthest, $distance)}]
+  foreach cell [list $inst {*}$dummies] {
+    set master [$cell getMaster]
+    $cell setLocation [expr {round($x * $::dbu) - [$master getWidth] / 2}] \
+      [expr {round($y * $::dbu) - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+  }
+}
+if {[llength $moves]} {
+  detailed_placement
+}
+puts [format "cts: %d leaf buffers set down at their registers, the farthest %.1f um away; %d farther than %s um after legalizing" \
+  [llength $moves] $farthest [llength [leaf_moves]] $::env(TOP_CTS_LEAF_REACH)]
+
 # Find the clock gate or root behind a clock pin, through buffers
 proc gate_behind {iterm} {
   while 1 {
@@ -272,14 +342,24 @@ puts "cts: $count late clk_fab leaves driven through a buffer on their branch"
 # The builder's latency balancing left the gate of u_apb_regs/g_copy[1] on the leaf net while the
 # other copies' gates got a delay buffer, so its registers came 58 ps before theirs (run
 # kunzum_stm-14). A gate whose registers come more than TOP_CTS_GATE_MARGIN before the mean of the
-# top's clk_fab registers gets delay buffers at its clock pin.
-set fab_mean [lindex [arrival_spread [register_clock_pins clk_fab] clk_fab slow] 2]
-set gates 0
+# top's ungated clk_fab registers gets delay buffers at its clock pin. The ungated registers are the
+# aim, since the mean of all of them takes in the gated ones that are to be moved.
+set gate_sinks {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_sinks $inst [sinks_behind [[$inst findITerm GCLK] getNet]]
   }
-  set ::gate_sinks [sinks_behind [[$inst findITerm GCLK] getNet]]
+}
+set gated {}
+foreach pin [concat {*}[dict values $gate_sinks]] {
+  dict set gated $pin 1
+}
+set ungated [lmap pin [register_clock_pins clk_fab] {expr {[dict exists $gated $pin] ? [continue] : $pin}}]
+set fab_mean [lindex [arrival_spread $ungated clk_fab slow] 2]
+puts [format "cts: %d ungated clk_fab registers, mean %.1f ps (slow)" [llength $ungated] $fab_mean]
+set gates 0
+dict for {inst sinks} $gate_sinks {
+  set ::gate_sinks $sinks
   set spread [arrival_spread $::gate_sinks clk_fab slow]
   if {![llength $spread] || [lindex $spread 2] > $fab_mean - $::env(TOP_CTS_GATE_MARGIN)} {
     continue
@@ -288,7 +368,7 @@ foreach inst [$block getInsts] {
     "[$inst getName] registers"
   incr gates
 }
-puts "cts: $gates clk_fab clock gates delayed to the register mean"
+puts "cts: $gates clk_fab clock gates delayed to the ungated register mean"
 
 # Hang each SRAM's clock pins on a buffer beside the nearest leaf buffer of the register tree
 # Only leaves fed from the root through repeaters alone qualify. A leaf behind a clock gate would clock
@@ -404,6 +484,9 @@ if {$goal > $top_mean + 5.0} {
 }
 
 # Bring the partitions' flops to the goal, or report how late they stay
+# They are measured again: the delay buffers that took the register tree off the clk_fab root unload the
+# clock mux, and the trunk to the partitions, still on the root, came 31 ps earlier with them.
+set partitions [port_mean]
 if {$partitions < $goal - 5.0} {
   delay_to_aim [list [$spine findITerm A]] $goal port_mean "partition flops"
 } elseif {$partitions > [top_mean] + $window} {

@@ -147,11 +147,82 @@ foreach port [all_inputs -no_clocks] {
   }
   set text [string replace $text $start $end $block]
 }
-set channel [open $lib w]
-puts -nonewline $channel $text
-close $channel
 puts "stm_port views: $view check arcs derated: $replaced replaced, [llength $kept] kept from the model"
 foreach arc $kept {
   puts "stm_port views: $view kept $arc"
 }
+
+# Clock-to-output arcs of the fast view from the earliest path
+# write_timing_model takes each output's arc from its latest path. The top
+# times hold at the fast corner on this view, so it read a partition output
+# up to 10 ps better than flat timing did (-0.6 ps flat from
+# u_port0/pkt_word[103], run kunzum_stm-15). Each of the view's tables for an
+# output is moved by the lead of the earliest path over the latest, both
+# taken without derates as the model is, and the load dependence of the
+# output's driver is kept.
+proc shift_values {timing table delta} {
+  set start [string first "${table}(" $timing]
+  if {$start < 0} {
+    error "stm_port views: no $table table in an output arc"
+  }
+  if {![regexp -start $start -indices {values\("([^"]*)"\)} $timing -> range]} {
+    error "stm_port views: no values in the $table table of an output arc"
+  }
+  lassign $range first last
+  set values [lmap value [split [string range $timing $first $last] ,] {
+    format %.5f [expr {[string trim $value] + $delta}]
+  }]
+  return [string replace $timing $first $last [join $values ,]]
+}
+
+proc port_arrival {clock port side rf} {
+  set path [lindex [find_timing_paths -from [get_clocks $clock] -${rf}_to $port -path_delay $side \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path data_arrival_time]]
+}
+
+set shifted 0
+set leads {}
+if {$view eq "fast"} {
+  foreach side {-early -late} {
+    set_timing_derate $side -cell_delay 1.0
+    set_timing_derate $side -net_delay 1.0
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set start [string first "pin(\"$name\")" $text]
+    set end [string first "\n    \}" $text $start]
+    if {$start < 0} continue
+    set block [string range $text $start $end]
+    set arc 0
+    while {[set arc [string first "timing() \{" $block [expr {$arc + 1}]]] >= 0} {
+      set close [string first "\n      \}" $block $arc]
+      set timing [string range $block $arc $close]
+      if {![regexp {timing_type : rising_edge;} $timing] || ![regexp {related_pin : "(\w+)";} $timing -> clock]} continue
+      foreach rf {rise fall} {
+        set late [port_arrival $clock $port max $rf]
+        set early [port_arrival $clock $port min $rf]
+        if {$late eq "" || $early eq ""} {
+          error "stm_port views: no $rf path from $clock to $name"
+        }
+        set lead [expr {$early - $late}]
+        set timing [shift_values $timing cell_$rf $lead]
+        lappend leads $lead
+      }
+      set block [string replace $block $arc $close $timing]
+      incr shifted
+    }
+    set text [string replace $text $start $end $block]
+  }
+  set leads [lsort -real $leads]
+  puts [format "stm_port views: fast clock-to-output arcs from the earliest path: %d arcs, moved %.1f to %.1f ps" \
+    $shifted [lindex $leads 0] [lindex $leads end]]
+}
+
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
 puts "stm_port views: $view model written to $lib"
