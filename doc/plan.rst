@@ -544,6 +544,20 @@ After routing, the free clk_fab branch and the gated word branches lie up to
 58 ps apart with extracted wires (run stm_port-10), which the next partition
 run balances with extracted parasitics.
 
+The top's trees are built by ``flow/kunzum_stm/cts.tcl``. The SRAMs, the
+partitions and the divider are taken off the clk_fab root before the tree
+builder runs, and hung on the built tree afterwards. The builder moves each
+clock gate to the middle of its registers and sets its buffers at the branch
+points, some of which lie on a partition, so the trees are legalized right
+after it, and a leaf buffer that legalization took more than 15 um from its
+registers is set down among them again. Each clock gate whose registers come
+early is then delayed to the mean of the ungated clk_fab registers, the top's
+mean is raised to the partitions' flops, and the partitions' trunk is brought
+to that mean in turn. Legalized only after the repairs, the gates of two
+configuration copies had moved 15 to 19 um and their registers came 27 to 37
+ps early, and two leaves had 95.5 ps of clock slew after routing (run
+kunzum_stm-15).
+
 The partition's outline is sized for its final cells. Placement repair, the
 trees and hold repair added 9% to the scan netlist's area (run stm_port-9), so
 the core is that area times 1.10 over 0.58.
