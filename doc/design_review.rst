@@ -236,10 +236,11 @@ shows the result.
        because the partitions' flops came out later than the top's after
        extraction.
      - medium
-     - A balancing edit in the top's ECO stopped the parasitics estimator
-       twice and was taken out. The tree stage now delays early clock gates
-       (I11), which is not enough after routing. Open.
-     - run kunzum_stm-15 (112.4 ps slow, 90.9 ps fast, ``make clock-tree``)
+     - The tree stage balances the gated branches and the partitions' trunk
+       on legalized trees (I13), aims the gates at the ungated registers'
+       mean, and measures the partitions' flops again after raising the
+       top's mean.
+     - run kunzum_stm-16 (83.7 ps slow, 71.8 ps fast, ``make clock-tree``)
    * - I8
      - Neither level had a timing ECO on the routed database.
      - medium
@@ -277,7 +278,9 @@ shows the result.
      - high
      - The partition's tree stage joins an unclocked gate to its nearest
        delayed neighbour's net and stops on any open clock pin; the top's
-       delays a gate whose registers come more than 15 ps before the mean.
+       delays a gate whose registers come more than 6 ps before the mean of
+       the ungated registers (15 ps before the mean of all of them until run
+       kunzum_stm-16).
      - runs stm_port-14 and kunzum_stm-14
    * - I12
      - The functional setup repair swapped out the hold buffers on the
@@ -287,3 +290,27 @@ shows the result.
      - The top's ECO repairs shift hold once more after the functional
        repairs.
      - run kunzum_stm-15
+   * - I13
+     - The tree builder moves each clock gate to the middle of its registers
+       and sets branch buffers where the tree needs them, on a partition too.
+       The tree stage measured and balanced the trees there, and the
+       legalization after the repairs moved the configuration copies' gates
+       15 to 19 um and two leaves 60 um from their registers: 95.5 ps of
+       clock slew at the typical corner and a port register 54.8 ps before
+       the mean at sign-off.
+     - high
+     - The tree stage legalizes the trees right after the builder, sets a
+       leaf more than 15 um from its registers down among them, and then
+       balances.
+     - run kunzum_stm-16 (clock slew 54.0 ps, port register 31.0 ps from the
+       mean, sign-off clock checks passed)
+   * - I14
+     - write_timing_model takes each output's arc from its latest path, so
+       the partition's fast view gave clock-to-output up to 38 ps late, and
+       the top repaired hold at the partitions' outputs against it: flat
+       functional hold missed by 0.6 ps at the fast corner.
+     - medium
+     - The view session moves each fast output table by the lead of the
+       earliest path over the latest.
+     - views of run stm_port-14, run kunzum_stm-16 (flat hold +9.2 ps at the
+       fast corner)

@@ -10,20 +10,21 @@ reset on traffic in flight are given in the *Kunzum-STM interface* document
 them.
 
 The outline, the placements, the pins and the scan chains are those of the
-routed top of run kunzum_stm-15, on its 2:3 outline, which contains the
-partition database of run stm_port-14. The power, drop, timing and insertion
-of the top come from the sign-off report of run kunzum_stm-15. The partition
-is signed off (SIGNOFF PASS, run stm_port-14), and its own figures come from
-that run. The top is not signed off, because its sign-off verdict is FAIL on
-the clock checks (Open items). The insertion through both levels comes from
-``make clock-tree`` on run kunzum_stm-15. Each table of measured figures names
-its run, and a few still give run kunzum_stm-12, whose outline was
-179.712 x 235.440 um.
+routed top of run kunzum_stm-16, on its 2:3 outline, which contains the
+partition database of run stm_port-14. Its floorplan and pins are those of
+run kunzum_stm-15. The power, drop, timing and insertion of the top come from
+the sign-off report of run kunzum_stm-16, and the insertion through both
+levels and flat timing from ``make clock-tree`` and ``make flat-sta`` on the
+same run. The partition is signed off (SIGNOFF PASS, run stm_port-14), and
+its own figures come from that run. The top's sign-off verdict is OPEN: every
+check passes but the port-budget check of the constraints, which stays open
+on a ``tool:`` row (Port budgets, Open items). Each table of measured figures
+names its run.
 
 Outline and pins
 ----------------
 
-.. list-table:: Macro outline (run kunzum_stm-15)
+.. list-table:: Macro outline (run kunzum_stm-16)
    :header-rows: 1
 
    * - Quantity
@@ -45,7 +46,7 @@ column along the west edge behind a strip of top rows 5.184 um wide, with
 SRAMs stand against the east edge in a north and a south cluster of three
 rows each, and the ATB and trigger pins lie between the two clusters.
 
-.. list-table:: Placements, lower left to upper right (run kunzum_stm-15)
+.. list-table:: Placements, lower left to upper right (run kunzum_stm-16)
    :header-rows: 1
 
    * - Instances
@@ -91,7 +92,7 @@ Each signal pin is a 0.024 x 0.24 um shape at the die edge, on M4 at the west
 and east edges and on M5 at the north and south edges. Positions are pin
 centres measured from the lower left corner of the macro.
 
-.. list-table:: Signal pins (run kunzum_stm-15)
+.. list-table:: Signal pins (run kunzum_stm-16)
    :header-rows: 1
 
    * - Edge
@@ -157,7 +158,7 @@ The supply pins are the M9 straps of the power grid. Each strap is 1.6 um
 wide and runs from y = 0.261 to 252.459 um, and the straps of each net repeat
 every 10.8 um.
 
-.. list-table:: Supply pins (run kunzum_stm-15)
+.. list-table:: Supply pins (run kunzum_stm-16)
    :header-rows: 1
 
    * - Net
@@ -196,12 +197,12 @@ of these figures.
      - stm_port-14
    * - ``kunzum_stm`` grid
      - 2.5%
-     - 0.95% on VSS (6.67 mV), 0.82% on VDD (5.76 mV at ``u_bank6``)
-     - kunzum_stm-15
+     - 0.95% on VSS (6.66 mV), 0.82% on VDD (5.76 mV at ``u_bank6``)
+     - kunzum_stm-16
    * - Both levels
      - 3%
      - 1.16%
-     - kunzum_stm-15 and stm_port-14, ``make ir-measure``
+     - kunzum_stm-16 and stm_port-14, ``make ir-measure``
 
 .. list-table:: Power on the workload (bench ``+test=workload``, functional mode, typical corner)
    :header-rows: 1
@@ -211,19 +212,19 @@ of these figures.
      - Run
    * - Whole macro
      - 168.2 mW
-     - kunzum_stm-15
+     - kunzum_stm-16
    * - Clock network, registers and logic of the top
      - 5.6, 4.6 and 3.2 mW
-     - kunzum_stm-15
+     - kunzum_stm-16
    * - Four partitions
      - 28.9 mW (7.219 mW each, of which 0.06 mW leakage)
      - stm_port-14
    * - 16 SRAM macros
      - 126.0 mW (154.9 mW for all macros, less the four partitions)
-     - kunzum_stm-15
+     - kunzum_stm-16
    * - Leakage of the whole macro
      - 2.2 mW
-     - kunzum_stm-15
+     - kunzum_stm-16
 
 The workload runs for 14,742 ns. Activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAM's power rests on its
@@ -300,40 +301,43 @@ the AXI ports the registers are inside the partitions.
      - Run
    * - clk_fab
      - clk_fab registers of the top
-     - 420.3
-     - 320.8
-     - 270.1
-     - kunzum_stm-15, sign-off
+     - 426.4
+     - 326.5
+     - 275.0
+     - kunzum_stm-16, sign-off
    * - clk_atb, from ``clk_fab``
      - clk_atb registers
-     - 378.9
-     - 279.6
-     - 226.8
-     - kunzum_stm-15, sign-off
+     - 377.9
+     - 280.3
+     - 227.8
+     - kunzum_stm-16, sign-off
    * - clk_apb
      - clk_apb registers
-     - 118.4
-     - 89.3
-     - 74.6
-     - kunzum_stm-15, sign-off
+     - 118.2
+     - 89.2
+     - 74.4
+     - kunzum_stm-16, sign-off
    * - clk_clus{k}
      - clk_clus registers of ``u_port{k}``
-     - 205.4 (clk_clus3)
+     - 189.2 to 206.2 (earliest to latest)
      - not read
-     - 124.1 (clk_clus0)
-     - kunzum_stm-12, ``make flat-sta``
+     - 113.8 to 128.0 (earliest to latest)
+     - kunzum_stm-16, ``make clock-tree``
    * - scan_clk
      - registers of the top, shift mode
-     - 682.6
-     - 521.0
-     - 432.2
-     - kunzum_stm-15, sign-off
+     - 689.2
+     - 526.2
+     - 437.3
+     - kunzum_stm-16, sign-off
 
 The sign-off means leave out the partitions and the SRAMs, whose clock pins
-are macro pins at the top. The flat run reads both netlists with their
-sign-off parasitics and finds the partitions' registers.
+are macro pins at the top. The flat runs read both netlists with their
+sign-off parasitics and find the partitions' registers. The clk_clus figures
+are the partition pin's arrival (51.7 to 52.9 ps slow, 32.1 to 32.9 ps fast)
+plus the registers' insertion behind it in the table below; the mean lies
+between the two ends.
 
-.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-15, ``make clock-tree``)
+.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-16, ``make clock-tree``)
    :header-rows: 1
 
    * - Clock
@@ -343,34 +347,35 @@ sign-off parasitics and finds the partitions' registers.
      - Fast skew
      - Limit, insertion and skew
    * - clk_fab
-     - 365.3 to 477.7
-     - 112.4
-     - 225.7 to 316.6
-     - 90.9
+     - 394.9 to 478.6
+     - 83.7
+     - 243.8 to 315.6
+     - 71.8
      - 595 and 100
    * - clk_atb, from ``clk_fab``
-     - 375.5 to 394.1
-     - 18.5
-     - 220.7 to 234.1
-     - 13.3
+     - 374.4 to 392.5
+     - 18.0
+     - 221.2 to 234.8
+     - 13.6
      - 420 and 80
    * - clk_clus, from the partition pin
-     - 136.8 to 153.3
+     - 136.7 to 153.3
      - 16.5
-     - 81.8 to 95.1
+     - 81.7 to 95.1
      - 13.3
      - 350 and 80
    * - clk_apb
-     - 116.0 to 130.4
-     - 14.4
-     - 72.1 to 79.2
+     - 115.8 to 129.7
+     - 14.0
+     - 71.9 to 79.0
      - 7.1
      - 350 and 80
 
-At the slow corner clk_fab reaches the registers of the top at 365.3 to
-477.7 ps and those of the partitions at 401.5 to 444.2 ps, and its skew
-exceeds the limit. The earliest top registers are those behind the
-configuration copies' clock gates, and the latest is a lockup latch.
+At the slow corner clk_fab reaches the registers of the top at 394.9 to
+478.6 ps and those of the partitions at 409.5 to 453.1 ps. The earliest top
+register sits behind a configuration copy's clock gate
+(``u_apb_regs/g_copy[0].master_en[12]``), and the latest is the lockup latch
+``scan_lockup_3_9``.
 
 Port budgets
 ------------
@@ -428,15 +433,16 @@ loaded with 5 fF.
 The ATB outputs are checked for hold against ``atb_clk`` at the pin of the
 macro. Any delay that the chip adds to ``atb_clk`` on the way to the sink,
 beyond that of the data wires, comes out of their hold margin, which is
-+64.8 ps at the fast corner (run kunzum_stm-15).
++66.0 ps at the fast corner (run kunzum_stm-16).
 
-Note that the AXI budgets are not yet met against their reference. The top
-has no clk_clus register outside the partitions, so run kunzum_stm-12 timed
-the AXI ports from the ``clk_clus{k}`` port edge. Flat timing, with the
-reference at the registers in the partitions (205.4 ps later at the slow
-corner), misses setup by 262.7 ps on 1,123 endpoints behind the AXI inputs.
-The hold repair of the top also placed about 330 ps of hold cells on each AXI
-input.
+The AXI budgets count from the mean clk_clus arrival at the registers inside
+the partitions. The top's constraints add the partition view's insertion to
+them, since the top holds no clk_clus register of its own. Flat timing of
+both levels, which finds the partitions' registers, meets every AXI input
+with setup +71.9 ps at the slow corner and hold +18.6 ps at the fast corner
+(run kunzum_stm-16, ``make flat-sta``). The sign-off command's port-budget
+check reads the AXI delays against the top's own clk_clus registers, of which
+there are none, and stays open on its ``tool:`` row.
 
 Resets
 ------
@@ -495,7 +501,7 @@ the top into a partition, and adds no shift cycle. The chains run through the
 QN outputs of the flops, so the data is inverted along the way. Take the
 expected values from the routed netlist, as the shift simulation does.
 
-.. list-table:: Scan chains, counted on the routed databases of runs kunzum_stm-15 and stm_port-14
+.. list-table:: Scan chains of the routed netlists of runs kunzum_stm-16 and stm_port-14 (``make top-scan-sim``)
    :header-rows: 1
 
    * - Chain
@@ -569,24 +575,23 @@ The other outputs move with the chains and are not compared. ``atb_clk``
 carries scan_clk in shift mode. In functional operation hold ``scan_mode`` and
 ``scan_en`` at 0.
 
-``make top-scan-sim`` shifted every chain of the routed netlist of
-kunzum_stm-12, with the partition's routed netlist under each ``u_port{k}``,
-and passed all eight. The chains of runs kunzum_stm-15 and stm_port-14 in the
-table were counted on their databases, and only the partition's two were
-shifted in simulation (``make port-scan-sim``). Only shift is constrained. Capture, with ``scan_mode``
-at 1 and ``scan_en`` at 0, has no constraints and was not timed, and no test
-patterns or fault coverage have been produced.
+``make top-scan-sim`` shifted every chain of the routed netlist of run
+kunzum_stm-16, with the partition's routed netlist of run stm_port-14 under
+each ``u_port{k}``, and passed all eight; the table gives its counts. Only
+shift is constrained. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0,
+has no constraints and was not timed, and no test patterns or fault coverage
+have been produced.
 
 Timing views
 ------------
 
 The macro is timed in two modes at three corners. The slow, typical and
 fast corners use the SS, TT and FF libraries with one set of RC rules, so the
-extracted wire capacitance is the same at each (64.0 pF in run
-kunzum_stm-15). Cells and nets get 5% derates, early and late, and the SRAM
+extracted wire capacitance is the same at each (64.3 pF in run
+kunzum_stm-16). Cells and nets get 5% derates, early and late, and the SRAM
 macros 10%.
 
-.. list-table:: Modes and worst slack (run kunzum_stm-15, sign-off)
+.. list-table:: Modes and worst slack (run kunzum_stm-16, sign-off)
    :header-rows: 1
 
    * - Mode
@@ -597,16 +602,16 @@ macros 10%.
    * - func
      - 0, 0
      - clk_fab, clk_atb, atb_clk, clk_clus0 to clk_clus3, clk_apb
-     - +29.9 ps (slow)
-     - +9.1 ps (fast)
+     - +16.7 ps (slow)
+     - +10.0 ps (fast)
    * - shift
      - 1, 1
      - scan_clk
-     - +1,362.2 ps (slow)
+     - +1,349.8 ps (slow)
      - +10.0 ps (fast)
 
 Every mode meets setup and hold at the three corners, and no pin exceeds the
-slew limit of 0.32 ns (worst 0.295 ns, slow). The top times the partitions
+slew limit of 0.32 ns (worst 0.302 ns, slow). The top times the partitions
 through their views.
 
 The partition was signed off on its own in the same modes and corners. No

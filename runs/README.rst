@@ -254,6 +254,14 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0
      - 3,809 (51.1%)
+   * - `kunzum_stm-16 <kunzum_stm-16.rst>`_
+     - GDS, SIGNOFF OPEN (sdc on a tool row)
+     - 0.017
+     - 0.000
+     - 0.010 (shift 0.010)
+     - 0
+     - 0
+     - 3,809 (51.1%)
 
 From stm_port-10 on, a partition row that reached GDS gives the sign-off
 run's figures: setup WNS and TNS in the functional mode at the slow corner,

@@ -18,7 +18,7 @@ def last_run(level, table):
         found = re.match(r"\s*\* - `?(" + re.escape(level) + r"-\d+)\b", line)
         if found and index + 1 < len(lines):
             stage = lines[index + 1]
-            if "sign-off" in stage and "stopped" not in stage:
+            if re.search(r"sign-?off", stage, re.IGNORECASE) and "stopped" not in stage:
                 runs.append(found.group(1))
     if not runs:
         sys.exit(f"handoff_manifest: {table} lists no sign-off run of {level}")
