@@ -630,7 +630,12 @@ pin of it exceeds the slew limit of 0.32 ns (worst 0.253 ns, slow).
      - +3,436.1 ps (slow)
      - +9.7 ps (fast)
 
-``make handoff`` collects what the chip needs under ``build/handoff``.
+``make handoff`` collects what the chip needs under ``build/handoff``, from
+the final databases and sign-off folders of the last build, and writes a
+manifest into each level's folder that names every file with its size and
+checksum, the command, the commit and the sign-off run it belongs to. The
+hand-off of runs stm_port-14 and kunzum_stm-16 was written at commit
+7b2a12b.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -638,33 +643,53 @@ pin of it exceeds the slew limit of 0.32 ns (worst 0.253 ns, slow).
    * - Level
      - Views
    * - ``kunzum_stm``
-     - GDS, Verilog netlist, SPEF at the slow and fast corners, func and shift
-       constraints
+     - GDS with the partitions merged in, abstract LEF, Liberty at the slow,
+       typical and fast corners, Verilog netlist, SPEF for each corner,
+       func and shift constraints, manifest
    * - ``stm_port``
-     - GDS, Verilog netlist, LEF, Liberty at the slow, typical and fast
-       corners, SPEF at the slow and fast corners, func and shift constraints
+     - GDS, abstract LEF, Liberty at the slow, typical and fast corners,
+       Verilog netlist, SPEF for each corner, func and shift constraints,
+       manifest
    * - fakeregfile_128x64
      - not copied, because its LEF and typical Liberty come with the ASAP7
-       platform
+       platform; its GDS cell has no layout
 
-The hand-off holds no abstract LEF and no Liberty model of ``kunzum_stm``
-itself, so you time the macro from its netlist and SPEF with the partition
-views. Its constraints source the ``sdc.tcl`` of the sign-off command for the
-mean clock arrival, and the hand-off does not contain that file.
+The abstract LEF of ``kunzum_stm`` obstructs M1 to M7 and the implant layers
+over the whole outline, and gives the VDD and VSS pins on M1, M2, M6, M8 and
+M9 (connect at the M9 straps, as Power describes). Its Liberty views are
+written one corner a session from the functional constraints without the
+clock ports' driving cells, with the clocks propagated through the built
+trees. The ATB arcs are related to clk_fab, since ``atb_clk`` is generated
+inside the macro, and hold on the clk_fab edges on which clk_atb rises. The
+three SPEF files are one extraction, as the kit has one set of RC rules. The
+constraints are written with the budgets' reference pins resolved, so they
+read without the sign-off command's ``sdc.tcl``.
+
+``make check-views`` reads the hand-off LEF and Liberty of ``kunzum_stm``
+into a fresh session, checks that every LEF pin has its Liberty pin and
+direction, and compares the setup and hold arcs of the AXI, ATB, APB, trigger
+and timestamp inputs and the clock-to-output arcs of the ATB outputs and
+``trig_out`` with the block's own timing of the same paths from its netlist
+and SPEF, at the slow and fast corners, within 2% of the period of each
+arc's clock (18.75 ps on clk_fab). On the hand-off of run kunzum_stm-16 it
+passed at both corners: 1,276 arcs each, the largest difference 0.2 ps (at
+``trig_out[1]``), and every pin matched.
 
 Three kinds of figure are estimates. Every path that touches
 fakeregfile_128x64 is one, because the only Liberty view of the SRAM is
 typical and serves all three corners. The power and the IR drop are estimates
 for the same reason. So is everything that the top reads through the
 abstract views of the partition, which includes its timing at the partition
-pins and the clk_fab insertion that its tree balances there.
+pins and the clk_fab insertion that its tree balances there. The Liberty
+views' clock-to-output arcs of ``kunzum_stm`` come from the latest path at
+each corner, so chip-level hold on the ATB outputs at the fast corner reads
+them late by the spread between the bits' earliest and latest paths.
 
 Flat timing of both netlists with their sign-off parasitics shows what the
-views leave out. At the slow corner it finds the AXI setup miss above and the
-clk_fab skew of 106.4 ps, and in shift mode removal misses of 177.9 ps (slow)
-and 91.0 ps (fast) at the cluster reset synchronizers in the partitions (run
-kunzum_stm-12). Those reset paths do not switch when the tester holds the
-resets inactive.
+views leave out. In run kunzum_stm-16 it meets every mode and corner:
+functional setup +9.4 ps at the slow corner (on a path inside each
+partition), functional hold +9.2 ps at the fast corner, and shift hold
++10.0 ps (``make flat-sta``).
 
 What the chip provides
 ----------------------
@@ -686,24 +711,19 @@ What the chip provides
 - ``scan_mode`` and ``scan_en`` at 0 in functional operation, and the test
   controller, capture timing and test patterns for scan.
 - The power grid down to the M9 straps, and the drop in it.
-- An abstract and a timing model of the macro for the chip tools.
 
 Open items
 ----------
 
-- The top is not signed off. The verdict of run kunzum_stm-15 is FAIL on
-  the clocks: at the slow corner one of the 53 clk_fab port registers
-  (``u_apb_regs/g_copy[0].master_en[4]``, 365.5 ps) lies 54.8 ps from the
-  mean of 420.3 ps against a limit of 46.9 ps, and 15 register clock pins
-  exceed the 60 ps clock slew limit (worst 95.5 ps at
-  ``u_apb_regs/g_copy[1].master_en[11]``). Its port-budget check of the
-  constraints stays open on the AXI ports, as Port budgets describes. The
-  partition is signed off (SIGNOFF PASS, run stm_port-14).
-- Flat timing of runs kunzum_stm-15 and stm_port-14 meets the AXI paths
-  (setup +282.8 ps, hold +18.4 ps) and every mode and corner but one
-  functional hold path at the fast corner (-0.6 ps, from ``u_port0/pkt_word[103]``).
-- clk_fab skew through both levels is 112.4 ps at the slow corner against
-  100 ps (run kunzum_stm-15), set by the configuration copies' gated
-  branches, which come out early after routing.
-- The hand-off views (``make handoff``) and their check (``make check-views``)
-  have not been rebuilt from runs stm_port-14 and kunzum_stm-15.
+- The top is not signed off. The verdict of run kunzum_stm-16 is OPEN: every
+  check passes but the sign-off command's port-budget check of the
+  constraints, which reads the AXI delays against clk_clus registers at the
+  top, where there are none, as Port budgets describes. Flat timing stands in
+  for that reference. The partition is signed off (SIGNOFF PASS, run
+  stm_port-14).
+- Release 1.0 has not been made: no ``make signoff`` from a clean checkout
+  has finished, and the hand-off above comes from the last build.
+- The partition's views are written with the pins' slews measured at the top
+  in runs kunzum_stm-12 and stm_port-12.
+- A mirrored placement of the macro and chip routing over it have not been
+  checked (Outline and pins).
