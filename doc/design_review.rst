@@ -86,7 +86,8 @@ Plan review
      - medium
      - The divider's clock pin is an early tap with its own target, and the
        clk_atb sinks are placed within 50 ps of the mean clk_fab arrival.
-     - clock tree run (not built yet)
+     - run kunzum_stm-16 (clk_atb 18.0 ps of skew and 392.5 ps of insertion
+       at the slow corner, ``make clock-tree``)
    * - R10
      - After one reset alone the configuration copy and the registers disagree,
        and an APB write during the fabric reset completes with no effect.
@@ -101,7 +102,7 @@ Plan review
      - medium
      - The divider is cleared from the clk_fab reset path, and clk_atb has its
        own synchronizer released two clk_atb edges after the divider restarts.
-     - ``+test=reset_alone``, ``+test=reset_min`` (the four-state run is not built yet)
+     - ``+test=reset_alone``, ``+test=reset_min``, ``make sim-xprop``
 
 Second review
 -------------
@@ -161,14 +162,14 @@ Second review
        the insertion does not subtract from the 439 ps left by the 470 ps
        output delay. The clock tree must keep the trigger output registers
        near the mean arrival.
-     - run kunzum_stm-5 (trig_out slack +269 ps, ideal clocks), clock tree run (not built yet)
+     - run kunzum_stm-5 (trig_out slack +269 ps, ideal clocks); run
+       kunzum_stm-16 (sign-off port registers within 31.0 ps of the mean)
 
 Implementation review
 ---------------------
 
-The first whole sign-off runs of both levels (stm_port-12 and kunzum_stm-12)
-and the flat timing of the hierarchy were read against the specification's
-limits. Each row gives what was found, its cause and the fix, and the run that
+The sign-off runs stm_port-12 and kunzum_stm-12 and the flat timing of the
+hierarchy were read against the specification's limits. Each row gives what was found, its cause and the fix, and the run that
 shows the result.
 
 .. list-table::
@@ -207,8 +208,8 @@ shows the result.
      - The shift constraints follow the tester (the plan, Scan). D pins and
        the bypassed synchronizer flops are left out, with the proofs
        ``proof-scan-select`` and ``proof-reset-bypass``.
-     - ``make proofs`` on the databases of runs stm_port-12 and
-       kunzum_stm-12, run stm_port-13
+     - ``proof-scan-select`` on the databases of runs stm_port-14 and
+       kunzum_stm-16, ``proof-reset-bypass`` on the RTL
    * - I4
      - Partition setup missed by 17.0 ps behind a 113-load select net and a
        58 ps gap between the free and gated clk_fab branches.

@@ -11,7 +11,7 @@ them.
 
 The outline, the placements, the pins and the scan chains are those of the
 routed top of run kunzum_stm-16, on its 2:3 outline, which contains the
-partition database of run stm_port-14. Its floorplan and pins are those of
+partition database of run stm_port-14. Its floorplan and pins equal those of
 run kunzum_stm-15. The power, drop, timing and insertion of the top come from
 the sign-off report of run kunzum_stm-16, and the insertion through both
 levels and flat timing from ``make clock-tree`` and ``make flat-sta`` on the
@@ -80,13 +80,14 @@ rows each, and the ATB and trigger pins lie between the two clusters.
 
 Place the macro in R0, as it was built. The pin edges, the north-to-south
 order of the clusters and the directions of the power straps below assume
-R0. A mirrored placement (MX, MY or R180) keeps the layer directions but moves
+R0. A mirrored or rotated placement (MX, MY or R180) keeps the layer directions but moves
 the pin edges, and no run has checked one. A rotation by 90 degrees cannot be
 used, because it turns the preferred direction of every routing layer.
 
 The macro routes signals on M2 to M7 and carries its power grid on M1, M2 and
-M5 to M9. Treat the whole outline as blocked on every layer. Chip routing over
-the macro has not been checked.
+M5 to M9. The abstract LEF blocks M1 to M7 over the whole outline, and M8
+and M9 carry the macro's power straps, so route no chip signals over it.
+Chip routing over the macro has not been checked.
 
 Each signal pin is a 0.024 x 0.24 um shape at the die edge, on M4 at the west
 and east edges and on M5 at the north and south edges. Positions are pin
@@ -228,8 +229,7 @@ of these figures.
 
 The workload runs for 14,742 ns. Activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAM's power rests on its
-typical-only model and on the 2 mW a macro that the sign-off settings give
-it, so the total and the drop are estimates.
+typical-only model, so the total and the drop are estimates.
 
 Clocks
 ------
@@ -285,10 +285,10 @@ Insertion
 ~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the registers of the macro,
-not from the clock port. Give your clock tree each clock port of the macro as
-a sink with the mean arrival below as its insertion, so that your registers
-on that interface are clocked at the arrival at the port plus that figure. For
-the AXI ports the registers are inside the partitions.
+not from the clock port. Balance your clock tree as if each clock port of the
+macro were a sink with the mean arrival below as its own insertion. Your
+registers on an interface are then clocked together with the macro's. For the
+AXI ports the registers are inside the partitions.
 
 .. list-table:: Mean clock arrival at the registers, counted from the clock port (ps)
    :header-rows: 1
@@ -610,7 +610,8 @@ macros 10%.
      - +1,349.8 ps (slow)
      - +10.0 ps (fast)
 
-Every mode meets setup and hold at the three corners, and no pin exceeds the
+Every mode meets setup and hold at each of the three corners (the table gives
+the worst of them), and no pin exceeds the
 slew limit of 0.32 ns (worst 0.302 ns, slow). The top times the partitions
 through their views.
 
@@ -660,10 +661,13 @@ M9 (connect at the M9 straps, as Power describes). Its Liberty views are
 written one corner a session from the functional constraints without the
 clock ports' driving cells, with the clocks propagated through the built
 trees. The ATB arcs are related to clk_fab, since ``atb_clk`` is generated
-inside the macro, and hold on the clk_fab edges on which clk_atb rises. The
-three SPEF files are one extraction, as the kit has one set of RC rules. The
-constraints are written with the budgets' reference pins resolved, so they
-read without the sign-off command's ``sdc.tcl``.
+inside the macro. Their checks apply at the clk_fab edges on which clk_atb
+rises. The three SPEF files are one extraction, as the kit has one set of RC
+rules. The constraints are written with the budgets' reference pins
+resolved, so they read without the sign-off command's ``sdc.tcl``. In the
+merged GDS, 164 cells that the partition shares with the top (via cells
+first) keep duplicates of their own shapes from the top's GDS, as the
+manifest notes.
 
 ``make check-views`` reads the hand-off LEF and Liberty of ``kunzum_stm``
 into a fresh session, checks that every LEF pin has its Liberty pin and

@@ -224,8 +224,8 @@ between macros is no wider than 10 um.
      - scan
      -
 
-Partitions route on M1 to M5 and have their supply pins on M5. The top routes
-signals on M1 to M7 and carries its power mesh up to M9. It joins the
+Partitions route signals on M2 to M5 and have their supply pins on M5. The
+top routes signals on M2 to M7 and carries its power mesh up to M9. It joins the
 partitions from M6 and the macros' M4 supply pins from M5.
 
 Clocks
@@ -469,8 +469,8 @@ derived from them as follows.
    * - clk_fab pins
      - none (inside the block)
      - 500 ps in and out
-     - both ends registered: 437 ps for each level and 63 ps of wire between
-       them make up the 937.5 ps period
+     - both ends registered: about 437 ps for each level and 63 ps of wire
+       between them make up the 937.5 ps period
    * - every port, shift mode
      - 3 ns in and out
      - 3 ns in and out
@@ -540,9 +540,9 @@ estimated on M4 and M5, where they route. Listing each gate's net as a tree
 of its own left the free clk_clus registers 21 ps ahead of the gated FIFO
 entries (run stm_port-9), and the port budgets, which count from the mean
 arrival, lost that much. The stage reports each clock's arrival by branch.
-After routing, the free clk_fab branch and the gated word branches lie up to
-58 ps apart with extracted wires (run stm_port-10), which the next partition
-run balances with extracted parasitics.
+After routing, the free clk_fab branch and the gated word branches lay up to
+58 ps apart with extracted wires (run stm_port-10), and 31 ps apart in run
+stm_port-14, which is still open.
 
 The top's trees are built by ``flow/kunzum_stm/cts.tcl``. The SRAMs, the
 partitions and the divider are taken off the clk_fab root before the tree
@@ -572,8 +572,7 @@ IR drop
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
 because their drops add: 0.5% for the partition and 2.5% for the top, after the
-measured 0.21% and 3.52% of the first sign-off runs (stm_port-12 and
-kunzum_stm-12). The flow's own drop estimate takes the specification's 2 mW
+measured 0.21% and 3.52% of runs stm_port-12 and kunzum_stm-12. The flow's own drop estimate takes the specification's 2 mW
 for each SRAM macro and 7.2 mW for each partition. Sign-off's analysis reads
 its own power figures, in which the 16 SRAMs and four partitions come to
 154.9 mW of macro power in run kunzum_stm-12, about 7.9 mW an SRAM.

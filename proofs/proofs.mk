@@ -10,7 +10,7 @@ PROOF_BAD_EDIT ?= tests/cases/scan_select_tie_se.sed
 PROOF_BAD_FLOP ?= u_packer.u_words.g_word[5].payload_q[17]
 
 .PHONY: proofs proof-atb-enable proof-scan-select proof-scan-select-port proof-scan-select-top proof-scan-select-bad
-.PHONY: proof-reset-bypass proof-reset-bypass-bad
+.PHONY: proof-reset-bypass proof-reset-bypass-bad proof-atb-enable-bad
 
 proofs: proof-atb-enable proof-reset-bypass proof-scan-select
 
@@ -18,6 +18,25 @@ proofs: proof-atb-enable proof-reset-bypass proof-scan-select
 proof-atb-enable:
 	@echo "proofs: ATB handshake enable on the RTL of kunzum_stm"
 	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_WORK)/atb_enable proofs/atb_enable.sby
+
+# The same proof must fail on an enable that toggles on every clk_fab edge
+PROOF_ATB_RTL := rtl/stm_atb_master.sv
+PROOF_ATB_BAD_EDIT ?= tests/cases/atb_enable_toggle.sed
+PROOF_ATB_BAD := $(PROOF_WORK)/atb_enable_bad
+proof-atb-enable-bad:
+	@echo "proof-atb-enable-bad: $(PROOF_ATB_RTL) with $(PROOF_ATB_BAD_EDIT), expected to fail"
+	@mkdir -p $(PROOF_ATB_BAD)
+	sed -f $(PROOF_ATB_BAD_EDIT) $(PROOF_ATB_RTL) >$(PROOF_ATB_BAD)/stm_atb_master.sv
+	@if cmp -s $(PROOF_ATB_RTL) $(PROOF_ATB_BAD)/stm_atb_master.sv; then \
+	  echo "proof-atb-enable-bad: $(PROOF_ATB_BAD_EDIT) changed nothing" >&2; exit 1; fi
+	sed 's|^$(PROOF_ATB_RTL)$$|$(abspath $(PROOF_ATB_BAD))/stm_atb_master.sv|' proofs/atb_enable.sby >$(PROOF_ATB_BAD)/atb_enable.sby
+	@grep -q '^$(abspath $(PROOF_ATB_BAD))/stm_atb_master.sv$$' $(PROOF_ATB_BAD)/atb_enable.sby \
+	  || { echo "proof-atb-enable-bad: proofs/atb_enable.sby does not read $(PROOF_ATB_RTL)" >&2; exit 1; }
+	@if sby -f -j $(PROOF_JOBS) --prefix $(PROOF_ATB_BAD)/run $(PROOF_ATB_BAD)/atb_enable.sby prove; then \
+	  echo "proof-atb-enable-bad: the toggling enable passed" >&2; exit 1; fi
+	@grep -q "Assert failed" $(PROOF_ATB_BAD)/run_prove/logfile.txt \
+	  || { echo "proof-atb-enable-bad: the run stopped without failing an assertion" >&2; exit 1; }
+	@echo "proof-atb-enable-bad: the toggling enable failed the proof, as expected"
 
 # Both levels: the reset synchronizer's bypass in scan mode, on the RTL, behind the shift false paths
 # at its flops' reset pins
@@ -103,4 +122,4 @@ proof-scan-select-bad: $(PROOF_SELECT)/port/netlist.v
 	@echo "proof-scan-select-bad: the bad netlist failed the proof, as expected"
 
 # The RTL proof takes seconds, so CI runs it
-CI_TARGETS += proof-atb-enable proof-reset-bypass proof-reset-bypass-bad
+CI_TARGETS += proof-atb-enable proof-atb-enable-bad proof-reset-bypass proof-reset-bypass-bad

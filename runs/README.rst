@@ -130,7 +130,7 @@ placed standard cells and taps, with the core utilization in parentheses.
      - GDS, SIGNOFF PASS
      - 0.004
      - 0.000
-     - 0.010 (shift)
+     - 0.011 (shift 0.010)
      - 0
      - 0
      - 3,445 (57.2%)
@@ -281,7 +281,7 @@ so their WNS is not comparable with that of the earlier runs. The figures
 of stm_port-6 and stm_port-7 are after the clock tree, with propagated
 clocks. stm_port-7 ran from synthesis with the files as they stand and repeated
 stm_port-6 to the picosecond. Its placement gave a setup WNS of -0.022 ns
-and a TNS of -0.110 ns, and the views in ``build/stm_port/views``.
+and a TNS of -0.110 ns, and it wrote the views in ``build/stm_port/views``.
 
 The kunzum_stm rows are the top's. Its partitions were a placeholder in kunzum_stm-1 and
 kunzum_stm-2, so their timing holds for the top's own paths only. The top's WNS and hold are

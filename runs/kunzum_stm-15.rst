@@ -107,7 +107,8 @@ The project's own checks on the same databases:
      - setup -262.7 ps at the AXI inputs
      - every mode and corner met but functional hold at the fast corner,
        -0.6 ps on 1 path from ``u_port0/pkt_word[103]`` to
-       ``u_fifo_ctrl0/word[103]``; AXI setup +282.8 ps
+       ``u_fifo_ctrl0/word[103]``; AXI setup +71.5 ps (slow), +282.8 ps
+       (fast)
    * - Scan select proof, scan shift simulation
      - proved, 8 chains
      - proved, 8 chains

@@ -58,9 +58,8 @@ Fix
    cts: partition flops from 431.7 to 452.9 ps with 1 delay buffers, aim 455.0 ps
    clock buffers 674, worst register clock pin slew 46.7 ps (u_fifo_ctrl3/count[70]$_SDFF_PN0_/CLK), slowest corner loaded
 
-Legalized first, the gates of copies 0 and 1 were measured 36 ps before the
-ungated mean, not the 15 ps of run kunzum_stm-15, and got two delay buffers
-each. The partitions' flops had been compared with the goal before the
+Legalized first, the earliest registers of copies 0 and 1 came 36 ps before
+the ungated mean, and their gates got two delay buffers each. The partitions' flops had been compared with the goal before the
 top's mean was raised; the delay buffers that took the register tree off
 the root unloaded the clock mux, and the trunk to the partitions, still on
 the root, came 31 ps earlier with them. Measured again, they got a delay

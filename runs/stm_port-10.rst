@@ -5,8 +5,7 @@ The run took the partition from synthesis to GDS on the RTL that registers
 the drop report and the FIFO levels at the edge (commit 23a02bb), with the
 outline sized for the final cells and the clock trees traced through the
 clock gates (commit 8d1d7eb). The partition's views for the top were
-written from the routed database, and the whole sign-off ran on it. This is
-the run that the README's partition figures come from.
+written from the routed database, and the whole sign-off ran on it.
 
 .. image:: stm_port-10.png
    :width: 100%

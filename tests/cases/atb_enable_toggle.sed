@@ -1,0 +1,1 @@
+s/    enable <= enable_next;/    enable <= !enable;/
