@@ -10,10 +10,10 @@ export FLOW_HOME PYTHON_EXE
 CI_TARGETS :=
 
 include flow/stm_port/rules.mk
--include flow/kunzum_stm/rules.mk
--include scripts/sim.mk
--include scripts/measure.mk
--include scripts/sta.mk
+include flow/kunzum_stm/rules.mk
+include scripts/sim.mk
+include scripts/measure.mk
+include scripts/sta.mk
 include proofs/proofs.mk
 
 # Short checks of the project's own that need no layout
@@ -25,10 +25,12 @@ help:
 	@echo "  make port-synth port-floorplan port-gp port-place port-cts port-route port-final"
 	@echo "  make port-report   timing, utilization and Vt shares of the placed partition"
 	@echo "  make port-check    floorplan and scan targets on the placed database"
-	@echo "  make port-early    signoff --early on the placed database"
+	@echo "  make port-early    signoff --early on the globally placed database"
 	@echo "  make port-views    abstract LEF and Liberty views for the top"
 	@echo "Top kunzum_stm:"
 	@echo "  make top-synth top-floorplan top-place top-grt top-cts top-route top-final"
+	@echo "  make top-early     signoff --early on the placed top"
+	@echo "  make top-image     picture of the routed top"
 	@echo "Checks of the project's own:"
 	@echo "  make port-measure top-measure ir-measure   utilization, channels, SLVT, hold buffers, IR share"
 	@echo "  make clock-tree flat-sta                   clock insertion and skew, flat timing"
@@ -38,14 +40,15 @@ help:
 	@echo "  make signoff       both levels to GDS, the sign-off command and the checks above"
 	@echo "  make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff"
 	@echo "  make check-views   the hand-off LEF and Liberty against the block's own timing"
-	@echo "  make ci            $(CI_TARGETS)"
+	@echo "  make bad-cases     the layout checks above on broken inputs, each expected to fail"
+	@echo "  make ci            $(CI_CHECKS)"
 
 # Function checks of both levels: lock, design, bench, mutants and coverage
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-# CI runs the two levels at the same time on eight cores. The top gets five,
-# because its mutant runs take about twice as long as the partition's.
+# CI runs the two levels' function checks side by side on eight cores. The top
+# gets five, because its mutant runs take about twice as long as the partition's.
 CI_TOP_CORES ?= 5
 CI_PORT_CORES ?= 3
 # The flow targets beside them run the partition and the top's synthesis on four
@@ -135,6 +138,26 @@ signoff:
 	  echo "signoff: failed:$$failed"; exit 1; \
 	fi; \
 	echo "signoff: every step passed"
+
+# Bad cases of the layout checks
+# Each case runs one of the checks above on a broken input and passes only
+# when that check fails. They read the databases of the last make signoff, so
+# CI, which routes no layout, leaves them out.
+BAD_CASES := flat-sta-bad flat-sta-bad-constant clock-tree-bad \
+  measure-utilization-bad measure-channels-bad measure-slvt-bad measure-hold-bad \
+  port-scan-sim-bad proof-scan-select-bad check-views-bad handoff-gds-bad handoff-gds-merge
+
+.PHONY: bad-cases
+bad-cases:
+	@failed=""; \
+	for case in $(BAD_CASES); do \
+	  echo "bad-cases: make $$case"; \
+	  $(MAKE) --no-print-directory $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "bad-cases: failed:$$failed"; exit 1; \
+	fi; \
+	echo "bad-cases: every case gave the expected result"
 
 # Hand-off views
 include scripts/handoff.mk

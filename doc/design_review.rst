@@ -76,9 +76,11 @@ Plan review
      - Four unrotated macros in a row face each other's backs, and about 356
        nets cross the westmost macro on M6.
      - medium
-     - Back-to-back mirrored pairs with every pin edge on a 5 um channel, and
-       buses between the macro groups.
-     - runs kunzum_stm-2 to kunzum_stm-5 (no overflow, every SRAM pin reached)
+     - Back-to-back mirrored pairs with every pin edge on a pin channel (5 um
+       in the first floorplan, 10 um since the 2:3 outline), and buses between
+       the macro groups.
+     - runs kunzum_stm-2 to kunzum_stm-5 and kunzum_stm-16 (no overflow, every
+       SRAM pin reached)
    * - R9
      - A divider balanced as a clk_fab sink puts clk_atb over its 420 ps limit,
        and an unbalanced one makes the clk_fab to clk_atb handoff a hold

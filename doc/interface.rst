@@ -503,7 +503,7 @@ The registers sit on the APB3 port at the byte addresses below. Bits 1:0 of
      - STATUS
      - 0 SYNCED, 1 FABRST
      - RO
-     - 
+     - none (not stored)
      - SYNCED is 1 when the clk_fab copy equals the registers. FABRST is 1
        while the clk_fab domain is in reset.
    * - 0x008

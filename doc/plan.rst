@@ -8,8 +8,7 @@ at 1,066.7 MHz as two hardened levels: the port partition ``stm_port``, placed
 four times as ``u_port0`` to ``u_port3`` from north to south, and the top
 ``kunzum_stm``, which holds the partitions, 16 SRAM macros and the shared
 logic. What the block does at its ports is specified in the Kunzum-STM
-interface document. This document gives the structure, the clocking, the
-floorplan and the budgets that the implementation is held to.
+interface document.
 
 Data flow
 ---------
@@ -95,13 +94,13 @@ for each of the 64 cores, and each master gets 16 of its partition's 256 FIFO
 words.
 
 The first synthesis of the full RTL (run stm_port-1) gave 17,016 cells for the
-partition, and the current RTL gives 18,705 (run stm_port-10). About 190 flops
+partition, and the frozen RTL gives 18,705 (run stm_port-14). About 190 flops
 and their logic (the open word, channel, timestamp and state) belong to each
 master, roughly 800 cells. With 20 masters the partition would come to about
 22,000 cells, nearest the 24,000 of the estimate, but the four masters added
 to each partition would have no core to serve, since a cluster has 16 cores.
 ``MASTERS`` therefore stays at 16, and the partition is smaller than the
-estimate. The top's own logic synthesizes to 22,173 cells (run kunzum_stm-4),
+estimate. The top's own logic synthesizes to 22,295 cells (run kunzum_stm-16),
 above its estimate of 16,000, mostly in the stream packer, the four FIFO
 controls and the configuration copies.
 
@@ -113,8 +112,8 @@ controls and the configuration copies.
      - Shape
    * - ``stm_port``
      - 24,000 cells, 3,900 um2 after scan and repair
-     - 116 x 58 um at 58% (6,700 um2); routed in run stm_port-10 as
-       114.48 x 56.16 um at 56.9%
+     - 116 x 58 um at 58% (6,700 um2); routed in run stm_port-14 as
+       114.48 x 56.16 um at 57.2%
    * - ``kunzum_stm`` own logic
      - 16,000 cells, 2,900 um2
      -
@@ -129,8 +128,8 @@ controls and the configuration copies.
      -
    * - Die
      - 4 x 6,700 + 14,200 + 1,160 = 42,200 um2
-     - 168 x 252 um, about 2:3; placed in run kunzum_stm-4 as
-       174.528 x 239.760 um
+     - 168 x 252 um, about 2:3; placed in run kunzum_stm-16 as
+       167.616 x 252.720 um
 
 The four partitions stacked along the west edge take 232 um of the 252 um
 height of the estimate. The remaining 20 um are top rows at the north and
@@ -143,8 +142,10 @@ The specification gives the top two goals: a die area of 41,000 to
 43,600 um2, and a width over height of 0.62 to 0.71, the requirements'
 "about 2:3". The outline is sized in two steps. The top region less the
 partitions must hold the SRAMs and the top's cells at 52%, with the
-synthesized cell area grown by 1.37 times to routing (3,006 to 4,116 um2 with
-taps in run kunzum_stm-7). The width then follows from that area at an aspect
+synthesized cell area grown by 1.37 times to routing, the growth of an early
+routed top (run kunzum_stm-7, whose final area is not in the runs table). Run
+kunzum_stm-16 grew 3,006 to 3,809 um2 with taps (1.27 times), so its top
+region came to 51.1% rather than 52%. The width then follows from that area at an aspect
 of 0.665, the middle of the goal, and is widened where the west strip, a
 partition, a 10 um logic column and a row of SRAMs with its pin channel
 need more. It is rounded to whole sites and kept 1 um clear of the last M5
@@ -170,7 +171,7 @@ strap at the east edge, and the height follows from the area.
    * - Top region (die less partitions)
      - 16,643 um2, 51.6% with the grown cells
 
-The first outline, 179.712 x 235.440 um (0.763, run kunzum_stm-12), came from
+The outline before it, 179.712 x 235.440 um (0.763, run kunzum_stm-12), came from
 a row of each partition's four upright SRAMs, which set the width. The SRAMs
 now stand in two clusters of three rows, which leaves about 48 um east of the
 partitions and top rows at the north and south ends of the partition column.
@@ -202,7 +203,7 @@ south cluster holds banks 6, 5 and 4 and, in its single places, bank 7, so
 the inner partition's first bank stands next to the read path, which passes
 between the two clusters to the east edge. The
 ATB master and the trigger registers are placed near the east edge, and the
-APB registers and the timestamp register near the north edge. A plain channel
+APB registers and the timestamp register near the north edge. An empty channel
 between macros is no wider than 10 um.
 
 .. list-table:: Pins by edge
@@ -541,8 +542,9 @@ of its own left the free clk_clus registers 21 ps ahead of the gated FIFO
 entries (run stm_port-9), and the port budgets, which count from the mean
 arrival, lost that much. The stage reports each clock's arrival by branch.
 After routing, the free clk_fab branch and the gated word branches lay up to
-58 ps apart with extracted wires (run stm_port-10), and 31 ps apart in run
-stm_port-14, which is still open.
+58 ps apart with extracted wires (run stm_port-10). The tree stage of run
+stm_port-14 left them 31 ps apart on its own estimate (branch means of 270.5
+to 301.8 ps), which is still open.
 
 The top's trees are built by ``flow/kunzum_stm/cts.tcl``. The SRAMs, the
 partitions and the divider are taken off the clk_fab root before the tree
@@ -550,7 +552,7 @@ builder runs, and hung on the built tree afterwards. The builder moves each
 clock gate to the middle of its registers and sets its buffers at the branch
 points, some of which lie on a partition, so the trees are legalized right
 after it, and a leaf buffer that legalization took more than 15 um from its
-registers is set down among them again. Each clock gate whose registers come
+registers is placed among them again. Each clock gate whose registers come
 early is then delayed to the mean of the ungated clk_fab registers, the top's
 mean is raised to the partitions' flops, and the partitions' trunk is brought
 to that mean in turn. Legalized only after the repairs, the gates of two
@@ -571,11 +573,16 @@ IR drop
 -------
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
-because their drops add: 0.5% for the partition and 2.5% for the top, after the
-measured 0.21% and 3.52% of runs stm_port-12 and kunzum_stm-12. The flow's own drop estimate takes the specification's 2 mW
-for each SRAM macro and 7.2 mW for each partition. Sign-off's analysis reads
-its own power figures, in which the 16 SRAMs and four partitions come to
-154.9 mW of macro power in run kunzum_stm-12, about 7.9 mW an SRAM.
+because their drops add. The partition takes 0.5% and the top 2.5%, a split
+set after runs stm_port-12 and kunzum_stm-12 had measured 0.21% and 3.52%.
+The reworked top grid of run kunzum_stm-16 drops 0.95%, and the partition
+0.21% (run stm_port-14).
+
+The flow's own drop estimate takes the specification's 2 mW for each SRAM
+macro and 7.2 mW for each partition. The sign-off command's power analysis
+also reads the SRAMs' Liberty view, and in it the 16 SRAMs and four
+partitions come to 154.9 mW of macro power in run kunzum_stm-16, about 7.9 mW
+an SRAM.
 
 Verification
 ------------

@@ -3,7 +3,8 @@ Implementation runs
 
 Each row is one run of the flow, numbered per level, with the figures from
 that run's own reports. A run that decided something has a record of its
-own beside this table, with a picture of its layout.
+own beside this table, and the record of a run that placed a layout shows a
+picture of it.
 
 Until the clock tree is built, WNS and TNS are the functional mode's setup
 figures at the slow corner and hold is its worst hold slack at the fast
@@ -282,11 +283,11 @@ of stm_port-6 and stm_port-7 are after the clock tree, with propagated
 clocks. stm_port-7 ran from synthesis with the files as they stand and repeated
 stm_port-6 to the picosecond. Its placement gave a setup WNS of -0.022 ns
 and a TNS of -0.110 ns, and it wrote the views in ``build/stm_port/views``.
+stm_port-13 gives the sign-off command's timing group on its final database.
 
 The kunzum_stm rows are the top's. Its partitions were a placeholder in kunzum_stm-1 and
 kunzum_stm-2, so their timing holds for the top's own paths only. The top's WNS and hold are
 those of global route where it ran, a WNS of 0.000 is a met setup as ``report_wns`` gives it, and
 its area is that of the top's own cells and taps, with the top region's utilization (die less the
-partitions, SRAMs counted) in parentheses. stm_port-13 gives the sign-off command's timing
-group on its final database, and kunzum_stm-13 the ECO session's figures on the routed top
-before the ECO's repair.
+partitions, SRAMs counted) in parentheses. kunzum_stm-13 gives the ECO session's figures on
+the routed top before the ECO's repair.

@@ -8,8 +8,10 @@ legalizes the trees before it measures them, sets leaf buffers that
 legalization took away from their registers down among them again, delays
 the clock gates to the mean of the ungated registers, and measures the
 partitions' flops again after the top's mean is raised. The flow is that of
-commit 49011dd; its tree stage ran with an earlier wording of one comment in
-``flow/kunzum_stm/cts.tcl``. The run took 8 threads, the level's default.
+commit 49011dd. Its tree stage ran with a ``flow/kunzum_stm/cts.tcl`` that
+differs from that commit's in the wording of one comment only, so the
+stage's content stamp differs and a later ``make top-final`` in the same
+build folder reruns the top from the tree stage. The run took 8 threads, the level's default.
 Sign-off ran twice on the same database: the first run failed its clock
 check only on the pending row of the clock misses, which no longer failed,
 and the second, recorded, ran after that row was removed.

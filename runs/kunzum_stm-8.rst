@@ -1,5 +1,5 @@
 kunzum_stm-8: the first whole sign-off run of the top
-====================================================
+=====================================================
 
 The run took the top from synthesis to GDS with the RTL that qualifies the
 ATB flush request with the output enable, and with a new outline. The

@@ -50,7 +50,7 @@ database of run kunzum_stm-12.
 Results
 -------
 
-The routed and ECO'd partition is not usable. The sign-off command's timing
+The partition after routing and the ECO is not usable. The sign-off command's timing
 group (``signoff run signoff/stm_port.toml --only timing``) found 16 encoder
 registers without a clock in both modes:
 

@@ -1,8 +1,8 @@
 stm_port-14: the tree rebuilt, views from the extracted wires
 =============================================================
 
-The partition was rebuilt from its tree stage on the placement of runs
-stm_port-12 and stm_port-13. The tree builder's ``-balance_levels`` was out,
+The partition was rebuilt from its tree stage on the placement of run
+stm_port-13. The tree builder's ``-balance_levels`` was out,
 and the builder still left the clock pin of
 ``u_packer.u_encoder.g_state[4].u_channel_gate.u_icg`` unconnected. The cause
 is its latency balancing, which put a delay buffer ahead of that state's
@@ -16,13 +16,17 @@ net again from its guides in 54 minutes.
 .. image:: stm_port-14.png
    :width: 50%
 
-Final layout of the run, cells coloured by Vt, with the M5 straps.
+Placement of the partition (``make port-image``), cells coloured by Vt, with
+the M5 straps. The run rebuilt the partition from its tree stage on this
+placement.
 
 What was run
 ------------
 
 ``make port-views`` from the tree stage, then ``signoff run
-signoff/stm_port.toml --record``.
+signoff/stm_port.toml --record``, ``make port-measure``, ``make
+proof-scan-select-port`` and ``make port-scan-sim`` on the final database.
+The flat timing of both levels ran with run kunzum_stm-16.
 
 .. code-block:: text
 
@@ -39,23 +43,26 @@ signoff/stm_port.toml --record``.
 Timing views
 ------------
 
-The views had been written from a session that extracted the wires but
-never read the parasitics back, so every net carried its pin capacitance
-only. On the stm_port-12 database that left the AXI setup arcs up to 74 ps
-short of flat timing and the clk_clus insertion 19 ps low (slow corner).
-``flow/stm_port/views.tcl`` now writes the extraction as SPEF, reads it back
-and stops if a loaded driver has none, gives the pins the slews that the top
-presents, and takes each setup and hold arc again from the input's worst
-derated path, because write_timing_model sets the derates aside. On the
-stm_port-12 database the arcs then agreed with flat timing within 3.2 ps at
-the fast corner and 9.7 ps at the slow one (``axi_bready``, whose slew at the
-top is far above the view's), and the insertion within 2.6 ps.
+The views had been written from a session that extracted the wires but never
+read the parasitics back, so every net carried its pin capacitance only. On
+the database of run stm_port-10 (signed off as stm_port-12) that left the
+AXI setup arcs up to 74 ps short of flat timing and the clk_clus insertion
+19 ps low (slow corner). ``flow/stm_port/views.tcl`` now writes the
+extraction as SPEF, reads it back and stops if a loaded driver has none,
+gives the pins the slews that the top presents, and takes each setup and
+hold arc again from the input's worst derated path, because
+write_timing_model sets the derates aside. On the same database the arcs
+then agreed with flat timing within 3.2 ps at the fast corner and 9.7 ps at
+the slow one (``axi_bready``, whose slew at the top is far above the
+view's), and the insertion within 2.6 ps.
 
 Results
 -------
 
 The sign-off command passed the partition, with every check that applies to
-a block without macros:
+it. The layout holds no macro, and the SRAM model stands in the partition's
+configuration only for the testbench, which runs the partition inside the
+top:
 
 .. code-block:: text
 
@@ -80,7 +87,7 @@ port-scan-sim`` shifted both chains.
    :header-rows: 1
 
    * - Figure
-     - stm_port-12 (sign-off)
+     - stm_port-12 (sign-off of the stm_port-10 database)
      - stm_port-14 (sign-off)
    * - Setup WNS, slow
      - -17.0 ps on 9 endpoints

@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 
 # Obstruct the signal layers and the implants over the whole block
-# The top routes signals on M1 to M7, so a chip may cross it only on M8 and M9. There the
-# abstract keeps each strap of the power mesh as an obstruction beside the VDD and VSS pins.
+# Signals route on M2 to M7 and the power mesh reaches M9, so the abstract blocks M1 to M7
+# whole and keeps each M8 and M9 strap as an obstruction beside the VDD and VSS pins.
 set obstructed {}
 foreach layer [[ord::get_db_tech] getLayers] {
   set type [$layer getType]

@@ -5,18 +5,7 @@ STA_TIMEOUT ?= 3600
 STA_MODES ?= func shift
 STA_CORNERS ?= slow fast
 
-# Inputs: each level's whole sign-off run, or the snapshot stand-ins (STA_INPUTS=snap)
-STA_INPUTS ?= signoff
-STA_SNAP ?= build/sta/snap
-ifeq ($(STA_INPUTS),snap)
-STA_TOP_NETLIST ?= $(STA_SNAP)/kunzum_stm.v
-STA_PORT_NETLIST ?= $(STA_SNAP)/stm_port.v
-STA_PARASITICS ?= none
-STA_TOP_SPEF_slow ?= $(STA_SNAP)/kunzum_stm.spef
-STA_TOP_SPEF_fast ?= $(STA_SNAP)/kunzum_stm.spef
-STA_PORT_SPEF_slow ?= $(STA_SNAP)/stm_port.spef
-STA_PORT_SPEF_fast ?= $(STA_SNAP)/stm_port.spef
-endif
+# Inputs: each level's whole sign-off run
 STA_TOP_OUT ?= build/signoff/kunzum_stm
 STA_PORT_OUT ?= build/signoff/stm_port
 STA_TOP_NETLIST ?= $(STA_TOP_OUT)/layout/final.v
@@ -71,7 +60,7 @@ define sta_all
 	exit $$status
 endef
 
-.PHONY: flat-sta clock-tree flat-sta-bad flat-sta-bad-constant clock-tree-bad sta-snap
+.PHONY: flat-sta clock-tree flat-sta-bad flat-sta-bad-constant clock-tree-bad
 
 flat-sta:
 	$(call sta_all,flat-sta)
@@ -118,39 +107,3 @@ clock-tree-bad:
 	  || { echo "clock-tree-bad: the run stopped without a clk_clus skew verdict, see $(STA_WORK)/bad/clock_tree/func_slow.log" >&2; exit 1; }
 	@echo "clock-tree-bad: the bad limits failed the check, as expected"
 
-# Snapshot stand-ins: netlists and placement parasitics of the placed databases
-STA_SNAP_TOP_ODB ?= build/snap/kunzum_stm/3_place.odb
-STA_SNAP_PORT_ODB ?= build/snap/stm_port/4_cts.odb
-STA_PHYSICAL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-
-define sta_snap_tcl
-read_lef $(STA_PLATFORM)/lef/asap7_tech_1x_201209.lef
-$(foreach vt,R L SL,read_lef $(STA_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef
-)$(foreach lib,$(STA_LIBS_slow),read_liberty $(lib)
-)read_db $(1)
-write_verilog -remove_cells {$(STA_PHYSICAL_CELLS)} $(2).v
-source $(STA_PLATFORM)/setRC.tcl
-estimate_parasitics -placement -spef_file $(2).raw.spef
-endef
-
-# Signoff writes the parasitics of a flat layout that has slashes in its names with plain slashes and
-# '|' as the divider, so the estimate is put in that form.
-$(STA_SNAP):
-	mkdir -p $@
-
-sta-snap: | $(STA_SNAP)
-	$(file >$(STA_SNAP)/kunzum_stm.tcl,$(call sta_snap_tcl,$(STA_SNAP_TOP_ODB),$(STA_SNAP)/kunzum_stm))
-	$(file >$(STA_SNAP)/stm_port.tcl,$(call sta_snap_tcl,$(STA_SNAP_PORT_ODB),$(STA_SNAP)/stm_port))
-	@for level in kunzum_stm stm_port; do \
-	  echo "sta-snap: writing $(STA_SNAP)/$$level.v and $$level.spef, log $(STA_SNAP)/$$level.log"; \
-	  TMPDIR=/tmp openroad -no_init -no_splash -threads 1 -exit $(STA_SNAP)/$$level.tcl >$(STA_SNAP)/$$level.log 2>&1 \
-	    || { tail -20 $(STA_SNAP)/$$level.log; exit 1; }; \
-	  raw=$(STA_SNAP)/$$level.raw.spef; \
-	  if grep -q '\\/' $$raw; then \
-	    sed -e 's|\\/|/|g' -e '0,/^\*DIVIDER \//s//*DIVIDER |/' $$raw >$(STA_SNAP)/$$level.spef; \
-	  else \
-	    cp $$raw $(STA_SNAP)/$$level.spef; \
-	  fi; \
-	  rm $$raw; \
-	  grep -m1 DIVIDER $(STA_SNAP)/$$level.spef; \
-	done
