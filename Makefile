@@ -47,10 +47,12 @@ help:
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-# CI runs the two levels' function checks side by side on eight cores. The top
-# gets five, because its mutant runs take about twice as long as the partition's.
-CI_TOP_CORES ?= 5
-CI_PORT_CORES ?= 3
+# CI runs the two levels' function checks side by side on eleven cores. Both
+# levels run the whole top's bench, so the partition's mutants take as long as
+# the top's: at five and three cores they took 918 s and 1,171 s (CI of commit
+# bcc70a2).
+CI_TOP_CORES ?= 6
+CI_PORT_CORES ?= 5
 # The flow targets beside them run the partition and the top's synthesis on four
 CI_FLOW_CORES ?= 4
 

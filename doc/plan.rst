@@ -616,7 +616,8 @@ levels from three random starts and from all ones.
        configuration write in the first clk_apb cycle after an APB reset
    * - ``reset_alone``
      - ``reset_marker``
-     - a fabric reset while masters are dropping with markers pending
+     - a fabric reset while a master of every port is dropping with markers
+       pending, each local master in turn
    * - ``reset_min``
      - each reset at its minimum length
      - every reset alone at the minimum length of the interface document

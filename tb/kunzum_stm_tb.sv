@@ -2325,26 +2325,32 @@ module kunzum_stm_tb;
   endtask
 
   // fab_rst_n while one master of every port is dropping, with markers pending: no OVF follows the reset,
-  // and each master traces again with a C16 and a full timestamp
+  // and each master traces again with a C16 and a full timestamp. Every local master of every port takes
+  // a turn, since each keeps its own channel, timestamp and resync state.
   task automatic test_reset_marker();
     int first;
+    int ids [4];
     stop_and_drain();
-    progress("reset_marker: fab_rst_n while overflow markers are pending");
-    ready_mode = 2;
-    for (int k = 0; k < 4; k++)
-      for (int i = 0; i < 40; i++) push(k, make_write(9, channel_of(k, 9, i % 2), STAMPED, 3, 0));
-    wait_axi_idle();
-    fab_wait(40);
-    off_edge();
-    fab_reset_pulse(fab_min_ps());
-    ready_mode = 0;
-    wait_async();
-    first = model.entries.size();
-    for (int k = 0; k < 4; k++) begin
-      push(k, make_write(9, channel_of(k, 9, 1), STAMPED, 3, 0));
-      push(k, make_write(9, channel_of(k, 9, 1), STAMPED, 2, 1));
+    for (int r = 0; r < 16; r++) begin
+      for (int k = 0; k < 4; k++) ids[k] = (9 + r + 4 * k) % 16;
+      progress($sformatf("reset_marker: fab_rst_n while local masters %0d, %0d, %0d and %0d of ports 0 to 3 drop",
+                         ids[0], ids[1], ids[2], ids[3]));
+      ready_mode = 2;
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 40; i++) push(k, make_write(ids[k], channel_of(k, ids[k], i % 2), STAMPED, 3, 0));
+      wait_axi_idle();
+      fab_wait(40);
+      off_edge();
+      fab_reset_pulse(fab_min_ps());
+      ready_mode = 0;
+      wait_async();
+      first = model.entries.size();
+      for (int k = 0; k < 4; k++) begin
+        push(k, make_write(ids[k], channel_of(k, ids[k], 1), STAMPED, 3, 0));
+        push(k, make_write(ids[k], channel_of(k, ids[k], 1), STAMPED, 2, 1));
+      end
+      drain_and_check(first, "reset_marker");
     end
-    drain_and_check(first, "reset_marker");
   endtask
 
   // fab_rst_n in each clk_fab cycle of a lone beat's way from the beat buffer to the ATB port, so in both
