@@ -130,15 +130,20 @@ signoff-port: port-final
 signoff-top: top-final
 	$(call signoff_level,kunzum_stm)
 
+# Run every step even when an earlier one fails, and list the failures
+define run_steps
+failed=""; \
+for step in $(2); do \
+  echo "$(1): make $$step"; \
+  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+done; \
+if [ -n "$$failed" ]; then \
+  echo "$(1): failed:$$failed"; exit 1; \
+fi
+endef
+
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then \
-	  echo "signoff: failed:$$failed"; exit 1; \
-	fi; \
+	@$(call run_steps,signoff,$(SIGNOFF_STEPS)); \
 	echo "signoff: every step passed"
 
 # Bad cases of the layout checks
@@ -151,14 +156,7 @@ BAD_CASES := flat-sta-bad flat-sta-bad-constant clock-tree-bad \
 
 .PHONY: bad-cases
 bad-cases:
-	@failed=""; \
-	for case in $(BAD_CASES); do \
-	  echo "bad-cases: make $$case"; \
-	  $(MAKE) --no-print-directory $$case || failed="$$failed $$case"; \
-	done; \
-	if [ -n "$$failed" ]; then \
-	  echo "bad-cases: failed:$$failed"; exit 1; \
-	fi; \
+	@$(call run_steps,bad-cases,$(BAD_CASES)); \
 	echo "bad-cases: every case gave the expected result"
 
 # Hand-off views
