@@ -30,7 +30,6 @@ help:
 	@echo "Top kunzum_stm:"
 	@echo "  make top-synth top-floorplan top-place top-grt top-cts top-route top-final"
 	@echo "  make top-early     signoff --early on the placed top"
-	@echo "  make top-image     picture of the routed top"
 	@echo "Checks of the project's own:"
 	@echo "  make port-measure top-measure ir-measure   utilization, channels, SLVT, hold buffers, IR share"
 	@echo "  make clock-tree flat-sta                   clock insertion and skew, flat timing"
@@ -41,6 +40,7 @@ help:
 	@echo "  make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff"
 	@echo "  make check-views   the hand-off LEF and Liberty against the block's own timing"
 	@echo "  make bad-cases     the layout checks above on broken inputs, each expected to fail"
+	@echo "  make final-images  pictures of both routed levels of the last build"
 	@echo "  make ci            $(CI_CHECKS)"
 
 # Function checks of both levels: lock, design, bench, mutants and coverage
@@ -158,6 +158,16 @@ BAD_CASES := flat-sta-bad flat-sta-bad-constant clock-tree-bad \
 bad-cases:
 	@$(call run_steps,bad-cases,$(BAD_CASES)); \
 	echo "bad-cases: every case gave the expected result"
+
+# Pictures of both routed levels of the last build
+.PHONY: final-images
+final-images:
+	@for level in stm_port kunzum_stm; do \
+	  odb=build/$$level/results/asap7/$$level/base/6_final.odb; \
+	  test -s $$odb || { echo "final-images: $$odb is missing" >&2; exit 1; }; \
+	  PICTURE_ODB=$$odb PICTURE_PNG=build/$$level/reports/$${level}_final.png \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/final_picture.tcl || exit 1; \
+	done
 
 # Hand-off views
 include scripts/handoff.mk

@@ -1,4 +1,4 @@
-# Picture of a routed top
+# Picture of a routed level
 read_db $::env(PICTURE_ODB)
 source flow/kunzum_stm/picture.tcl
 

@@ -153,13 +153,6 @@ $(TOP_WORK)/reports/final.txt: $(TOP_RESULTS)/6_final.gds $(addprefix $(TOP_FLOW
 	cat $(TOP_WORK)/reports/final.slow.txt $(TOP_WORK)/reports/final.fast.txt > $@
 top-final: $(TOP_WORK)/reports/final.txt
 
-# Picture of the routed top of the last top-final
-.PHONY: top-image
-top-image:
-	test -s $(TOP_RESULTS)/6_final.odb
-	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/reports/kunzum_stm_final.png \
-	  openroad -no_init -no_splash -threads 1 -exit scripts/final_picture.tcl
-
 # Constraints and taps on the placed top
 top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/kunzum_stm.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_SCRATCH)/early -j $(TOP_CORES)
