@@ -16,7 +16,9 @@ run kunzum_stm-15. The power, drop, timing and insertion of the top come from
 the sign-off report of run kunzum_stm-16, and the insertion through both
 levels and flat timing from ``make clock-tree`` and ``make flat-sta`` on the
 same run. The partition is signed off (SIGNOFF PASS, run stm_port-14), and
-its own figures come from that run. The top's sign-off verdict is OPEN: every
+its own figures come from that run. Release 1.0 was built by ``make
+signoff`` from a fresh clone and repeated both runs, and its hand-off views
+are the ones described here. The top's sign-off verdict is OPEN: every
 check passes but the port-budget check of the constraints, which stays open
 on a ``tool:`` row (Port budgets, Open items). Each table of measured figures
 names its run.
@@ -635,8 +637,9 @@ pin of it exceeds the slew limit of 0.32 ns (worst 0.253 ns, slow).
 the final databases and sign-off folders of the last build, and writes a
 manifest into each level's folder that names every file with its size and
 checksum, the command, the commit and the sign-off run it belongs to. The
-hand-off of runs stm_port-14 and kunzum_stm-16 was written at commit
-7b2a12b.
+hand-off of release 1.0 was written on the release build at commit bcc70a2,
+and its manifests name runs stm_port-14 and kunzum_stm-16, which that build
+repeated.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -675,7 +678,7 @@ direction, and compares the setup and hold arcs of the AXI, ATB, APB, trigger
 and timestamp inputs and the clock-to-output arcs of the ATB outputs and
 ``trig_out`` with the block's own timing of the same paths from its netlist
 and SPEF, at the slow and fast corners, within 2% of the period of each
-arc's clock (18.75 ps on clk_fab). On the hand-off of run kunzum_stm-16 it
+arc's clock (18.75 ps on clk_fab). On the hand-off of release 1.0 it
 passed at both corners: 1,276 arcs each, the largest difference 0.2 ps (at
 ``trig_out[1]``), and every pin matched.
 
@@ -719,15 +722,19 @@ What the chip provides
 Open items
 ----------
 
-- The top is not signed off. The verdict of run kunzum_stm-16 is OPEN: every
+- The top is not signed off. The verdict of run kunzum_stm-16 and of the
+  release build is OPEN: every
   check passes but the sign-off command's port-budget check of the
   constraints, which reads the AXI delays against clk_clus registers at the
   top, where there are none, as Port budgets describes. Flat timing stands in
   for that reference. The partition is signed off (SIGNOFF PASS, run
   stm_port-14).
-- Release 1.0 has not been made: no ``make signoff`` from a clean checkout
-  has finished, and the hand-off above comes from the last build.
 - The partition's views are written with the pins' slews measured at the top
   in runs kunzum_stm-12 and stm_port-12.
 - A mirrored placement of the macro and chip routing over it have not been
   checked (Outline and pins).
+- The merged GDS of the hand-off has not been run through the DRC deck as a
+  whole.
+- The sign-off DRC deck runs on a sample of windows and does not judge the
+  rules that stock blocks break, LVS traces metal to the cells' pins without
+  a device extraction, and the kit has no antenna rules.

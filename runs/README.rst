@@ -263,6 +263,16 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0
      - 3,809 (51.1%)
+   * - `release-1.0 <release-1.0.rst>`_
+     - GDS of both levels from a fresh clone of commit bcc70a2; partition
+       SIGNOFF PASS, top SIGNOFF OPEN (sdc on a tool row), as runs
+       stm_port-14 and kunzum_stm-16
+     - top 0.017, partition 0.004
+     - 0.000
+     - top 0.010, partition 0.011 (shift 0.010 at both)
+     - 0
+     - 0
+     - top 3,809 (51.1%), partition 3,445 (57.2%)
 
 From stm_port-10 on, a partition row that reached GDS gives the sign-off
 run's figures: setup WNS and TNS in the functional mode at the slow corner,
