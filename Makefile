@@ -30,6 +30,7 @@ help:
 	@echo "Top kunzum_stm:"
 	@echo "  make top-synth top-floorplan top-place top-grt top-cts top-route top-final"
 	@echo "  make top-early     signoff --early on the placed top"
+	@echo "  make top-check     floorplan and scan targets on the final top"
 	@echo "Checks of the project's own:"
 	@echo "  make port-measure top-measure ir-measure   utilization, channels, SLVT, hold buffers, IR share"
 	@echo "  make clock-tree flat-sta                   clock insertion and skew, flat timing"
@@ -116,7 +117,7 @@ ci:
 # Every step runs even when an earlier one fails, and the summary lists the
 # failures.
 SIGNOFF_STEPS := port-final port-views signoff-port top-final signoff-top \
-  port-measure top-measure ir-measure clock-tree flat-sta port-scan-sim top-scan-sim sim-xprop proofs
+  port-measure top-measure top-check ir-measure clock-tree flat-sta port-scan-sim top-scan-sim sim-xprop proofs
 
 .PHONY: signoff signoff-port signoff-top
 # A level counts as signed off only on SIGNOFF PASS, not on OPEN
@@ -152,7 +153,7 @@ signoff:
 # CI, which routes no layout, leaves them out.
 BAD_CASES := flat-sta-bad flat-sta-bad-constant clock-tree-bad \
   measure-utilization-bad measure-channels-bad measure-slvt-bad measure-hold-bad \
-  port-scan-sim-bad proof-scan-select-bad check-views-bad handoff-gds-bad handoff-gds-merge
+  top-check-bad port-scan-sim-bad proof-scan-select-bad check-views-bad handoff-gds-bad handoff-gds-merge
 
 .PHONY: bad-cases
 bad-cases:

@@ -14,6 +14,7 @@ LEVELS = {
         "utilization": 58.0,
         "utilization_keys": ["PORT_UTILIZATION"],
         "growth_key": "PORT_GROWTH",
+        "measure_utilization": True,
         "aspect": 2.0,
         "aspect_keys": ["PORT_ASPECT"],
         "max_layer": "M5",
@@ -31,6 +32,7 @@ LEVELS = {
         "utilization": 52.0,
         "utilization_keys": ["TOP_UTILIZATION", "CORE_UTILIZATION"],
         "growth_key": "TOP_GROWTH",
+        "measure_utilization": False,
         "aspect": 2.0 / 3.0,
         "aspect_keys": ["TOP_ASPECT"],
         "max_layer": "M7",
@@ -49,6 +51,10 @@ LEVELS = {
     },
 }
 
+# The partition is checked at global placement and the top on its final
+# database, whose utilization make top-measure judges, since the top's
+# outline grows the cells but not the SRAMs and its rows are filled.
+#
 # The outline is sized before placement from the synthesized area and an
 # allowance for what repair and the clock trees add later (PORT_GROWTH), so
 # the placed design stands at the target divided by that allowance. Placement
@@ -334,12 +340,15 @@ def main():
                 continue
         used += area
     utilization = 100.0 * used / (core_area - blocks)
-    growth = float(settings.get(target["growth_key"], 1.0)) if target["growth_key"] else 1.0
-    placed_target = target["utilization"] / growth
-    check.item(abs(utilization - placed_target) <= UTILIZATION_TOLERANCE,
-               f"utilization {utilization:.1f}% of {core_area - blocks:.0f} um2, "
-               f"target {target['utilization']:g}% after a growth of {growth:g}, "
-               f"{placed_target:.1f}% at placement, within {UTILIZATION_TOLERANCE:g} points")
+    if target["measure_utilization"]:
+        growth = float(settings.get(target["growth_key"], 1.0)) if target["growth_key"] else 1.0
+        placed_target = target["utilization"] / growth
+        check.item(abs(utilization - placed_target) <= UTILIZATION_TOLERANCE,
+                   f"utilization {utilization:.1f}% of {core_area - blocks:.0f} um2, "
+                   f"target {target['utilization']:g}% after a growth of {growth:g}, "
+                   f"{placed_target:.1f}% at placement, within {UTILIZATION_TOLERANCE:g} points")
+    else:
+        print("  note  utilization not judged here, make top-measure judges it on the final layout", flush=True)
     check.item(unplaced == 0, f"{unplaced} instances unplaced")
     check.item(not unpowered, f"{len(unpowered)} supply pins of instances on no net"
                + (f": {' '.join(f'{i}/{p}' for i, p in unpowered[:4])}" if unpowered else ""))
@@ -441,13 +450,14 @@ def main():
         switches = sum(1 for previous, step in zip(chain_steps, chain_steps[1:])
                        if previous[0] == "flop" and step[0] == "flop" and previous[2] != step[2])
         check.item(switches == 0, f"chain {chain}: {switches} clock-tree changes without a lockup latch")
+        # A block that ends the chain drives scan_out itself, so it needs no lockup latch behind it
         blocks = [index for index, step in enumerate(chain_steps) if step[0] == "block"]
         bare = [chain_steps[index][1] for index in blocks
                 if index == 0 or chain_steps[index - 1][0] != "latch"
-                or index + 1 == len(chain_steps) or chain_steps[index + 1][0] != "latch"]
+                or (index + 1 < len(chain_steps) and chain_steps[index + 1][0] != "latch")]
         if blocks:
             check.item(not bare, f"chain {chain}: {len(blocks)} hardened blocks, "
-                       f"{len(bare)} not entered and left through a lockup latch")
+                       f"{len(bare)} not entered through a lockup latch or left through none to the next flop")
         source_of = {name: source for name, master, clock, si, source in seqs}
         broken = [previous[1] for previous, step in zip(chain_steps, chain_steps[1:] + [["port", "-"]])
                   if previous[1] in first_stages and not (step[0] == "flop" and source_of.get(step[1]) == previous[1])]
