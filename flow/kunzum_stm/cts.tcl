@@ -93,9 +93,13 @@ while {$inst ne $divider} {
 # there, they put the trunk to the partition pins or the divider's path to clk_atb tens of ps behind the
 # register tree. The clk_fab mux and the divider are set down at the middle of the partition column's
 # east edge, the clk_atb mux halfway from there to the ATB master's output clock gate, and all are
-# legalized.
+# legalized. Offsets are in um, east of the pins and along one row of 0.27 um.
+set mux_offset 1.5
+set divider_offset 4.0
+set cell_pitch 2.0
+set row_height 0.27
 set pin_points [lmap iterm $port_pins {iterm_center $iterm}]
-set column_x [expr {[lindex $pin_points 0 0] + 1.5}]
+set column_x [expr {[lindex $pin_points 0 0] + $mux_offset}]
 set column_y [expr {[tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 1}]] / [llength $pin_points]}]
 lassign [inst_center [find_inst u_atb_master/u_out_gate/u_icg]] gate_x gate_y
 set chain {}
@@ -105,10 +109,10 @@ while {$inst ne $divider} {
   set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
   set inst [[[$input getNet] getFirstOutput] getInst]
 }
-set places [list [find_inst u_fab_mux/u_cell] $column_x $column_y $divider [expr {$column_x + 4.0}] $column_y]
-set x [expr {$column_x + 4.0}]
+set places [list [find_inst u_fab_mux/u_cell] $column_x $column_y $divider [expr {$column_x + $divider_offset}] $column_y]
+set x [expr {$column_x + $divider_offset}]
 foreach inst $chain {
-  set x [expr {$x + 2.0}]
+  set x [expr {$x + $cell_pitch}]
   lappend places $inst $x $column_y
 }
 lappend places [find_inst u_atb_mux/u_cell] [expr {($x + $gate_x) / 2.0}] [expr {($column_y + $gate_y) / 2.0}]
@@ -128,10 +132,10 @@ foreach iterm $divider_clocks {
     lappend others $inst
   }
 }
-set x [expr {$column_x + 2.0}]
+set x [expr {$column_x + $cell_pitch}]
 foreach inst $others {
-  lappend places $inst $x [expr {$column_y - 0.27}]
-  set x [expr {$x + 2.0}]
+  lappend places $inst $x [expr {$column_y - $row_height}]
+  set x [expr {$x + $cell_pitch}]
 }
 foreach {inst x y} $places {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
