@@ -174,6 +174,48 @@ set register_tops [lmap iterm [$fab_root getITerms] {expr {[$iterm isInputSignal
 # slew at the typical corner after routing (run kunzum_stm-15).
 detailed_placement
 
+# Hang each register that the builder left on a branch net on the nearest buffer of that net
+# The builder can leave a lone register on a net that feeds the next level of buffers, where it sees
+# the whole branch wire: u_fifo_ctrl3/count[34] sat 63 um from its driver with 164 ps of clock slew
+# at the slow corner in run kunzum_stm-17, against 47 ps for the worst register of run kunzum_stm-16.
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {![llength $buffers]} {
+    continue
+  }
+  lassign [iterm_center $clock] x y
+  set nearest ""
+  set nearest_distance 0.0
+  foreach buffer $buffers {
+    lassign [inst_center $buffer] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  $clock disconnect
+  $clock connect [output_net $nearest]
+  incr rehung
+  puts [format "cts: %s taken off %s onto %s, %.1f um away" [$inst getName] [$net getName] \
+    [$nearest getName] $nearest_distance]
+}
+puts "cts: $rehung registers taken off branch nets"
+
 # Bring each leaf buffer that legalization took away from its registers back to them
 # A leaf drives registers and the builder's dummy loads alone. One more than TOP_CTS_LEAF_REACH from
 # the middle of its registers is set down there with its dummy loads, and legalized again.
