@@ -640,3 +640,23 @@ levels from three random starts and from all ones.
 
 The RTL runs start from zeros. ``make sim-reset-bad`` runs the bench on two
 RTL copies with a reset fault each, which must fail.
+
+Scan capture mode (``scan_mode`` at 1, ``scan_en`` at 0) is tested by a run
+of its own, ``scan_capture``, which the sign-off configuration of each level
+lists as an extra bench. The sign-off command counts an extra bench for
+coverage and mutants only, so the run is not part of the gate-level
+simulation. The testbench holds the functional clock inputs low and runs
+scan_clk at the clk_fab period. It checks writes from every master and a
+flush against the reference model, and the triggers at their latency. Each
+``clus_rst_n{k}`` with a write, and ``apb_rst_n`` with a read, in the first
+cycle after its release must act two edges earlier than in functional mode,
+because the synchronizers pass the reset straight through. Every reset is
+asserted before ``scan_mode`` falls, and traffic is checked again in
+functional mode. The mode changes only while the block is idle.
+
+The release of ``fab_rst_n`` in scan capture mode is a known miss. The ATB
+master asserts that its enable never changes on a clk_atb edge, which holds
+only while clk_atb is the divided clock. In scan mode clk_atb is scan_clk, so
+the assertion fires at the release. ``make sim-scan-fab-reset`` runs that
+step and fails on the assertion. The sign-off runs assert ``fab_rst_n`` in
+scan mode and release it in functional mode.

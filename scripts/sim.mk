@@ -121,6 +121,14 @@ RESET_BAD_PERIOD ?= 0.9375
 RESET_BAD_FILES = $(shell jq -r '.files[]' design.json)
 RESET_BAD_BENCH = $(shell jq -r '.bench.files[]' design.json)
 
+# Build the bench in a folder from the given RTL: $(call verilate_bench,folder,rtl files)
+define verilate_bench
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module kunzum_stm_tb \
+	    --Mdir $(1)/obj -o bench -j $(RESET_BAD_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(SIM_CELLS) models/asap7_icg.v models/fakeregfile_128x64.v $(2) $(RESET_BAD_BENCH) >$(1)/build.log 2>&1
+endef
+
 # Each case begins with a line naming the RTL file, the bench run and the check that must report the fault.
 # The bench is compiled without optimization, because one run is short and an optimized build takes minutes.
 .PHONY: sim-reset-bad
@@ -139,10 +147,7 @@ sim-reset-bad: $(SIM_CELLS)
 	    if [ "$$source" = "$$file" ]; then sources="$$sources $$work/rtl/$$(basename $$file)"; else sources="$$sources $$source"; fi; \
 	  done; \
 	  echo "sim-reset-bad: $$case: building the bench with verilator on $(RESET_BAD_THREADS) threads"; \
-	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module kunzum_stm_tb \
-	    --Mdir $$work/obj -o bench -j $(RESET_BAD_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	    $(SIM_CELLS) models/asap7_icg.v models/fakeregfile_128x64.v $$sources $(RESET_BAD_BENCH) >$$work/build.log 2>&1 \
+	  $(call verilate_bench,$$work,$$sources) \
 	    || { tail -20 $$work/build.log; echo "sim-reset-bad: $$case: the bench did not build" >&2; exit 1; }; \
 	  timeout $(SIM_TIMEOUT) $$work/obj/bench +test=$$run +period_ns=$(RESET_BAD_PERIOD) >$$work/run.log 2>&1; \
 	  status=$$?; echo "sim-reset-bad: $$case: bench exit status $$status, $$(grep -c '^ERROR' $$work/run.log) errors"; \
@@ -152,3 +157,21 @@ sim-reset-bad: $(SIM_CELLS)
 	    { echo "sim-reset-bad: $$case failed without an error from $$check" >&2; exit 1; }; \
 	  echo "sim-reset-bad: $$case failed in $$check, as expected"; \
 	done
+
+# Release of fab_rst_n in scan capture mode, a known miss
+# The ATB master's assertion that its enable never changes on a clk_atb edge holds only while clk_atb is
+# the divided clock. In scan mode clk_atb is scan_clk, so the assertion fires at the release and stops the
+# run. The step runs only here, and this target fails until the assertion takes scan_mode into account.
+SCAN_FAB_DIR := $(SIM_DIR)/scan_fab_reset
+.PHONY: sim-scan-fab-reset
+sim-scan-fab-reset: $(SIM_CELLS)
+	@rm -rf $(SCAN_FAB_DIR); mkdir -p $(SCAN_FAB_DIR)
+	@echo "sim-scan-fab-reset: building the bench with verilator on $(RESET_BAD_THREADS) threads"
+	@$(call verilate_bench,$(SCAN_FAB_DIR),$(RESET_BAD_FILES)) \
+	  || { tail -20 $(SCAN_FAB_DIR)/build.log; echo "sim-scan-fab-reset: the bench did not build" >&2; exit 1; }
+	@echo "sim-scan-fab-reset: +test=scan_capture +scan_fab_reset, log $(SCAN_FAB_DIR)/run.log"
+	@timeout $(SIM_TIMEOUT) $(SCAN_FAB_DIR)/obj/bench +test=scan_capture +scan_fab_reset +period_ns=$(RESET_BAD_PERIOD) \
+	  >$(SCAN_FAB_DIR)/run.log 2>&1; \
+	  status=$$?; echo "sim-scan-fab-reset: bench exit status $$status"; \
+	  grep -m 3 '^ERROR\|Assertion\|%Error' $(SCAN_FAB_DIR)/run.log; \
+	  tail -n 12 $(SCAN_FAB_DIR)/run.log | grep -q '^BENCH PASS'

@@ -111,6 +111,12 @@ to = ["u_port*.scan_in"]
 modes = ["func"]
 reason = "A top chain ends in a lockup latch on clk_fab that drives the partition's scan_in pin. The partition's scan flops take it only while scan_en is 1, and scan_en is 0 in this mode."
 
+# Scan capture
+[[extra_bench]]
+top = "kunzum_stm_tb"
+files = ["tb/stm_ref_pkg.sv", "tb/kunzum_stm_tb.sv"]
+plusargs = ["+test=scan_capture"]
+
 # Scan, added by the flow
 [[inserted]]
 hold = { scan_en = 0, "u_port*/scan_in*" = 0 }

@@ -92,6 +92,12 @@ stages = 2
 modes = ["func"]
 reason = "The fabric reset is synchronous to clk_fab, and clears the clk_clus side of the crossing FIFO through the reset synchronizer u_link_clus_sync."
 
+# Scan capture
+[[extra_bench]]
+top = "kunzum_stm_tb"
+files = ["rtl/stm_clock_mux.sv", "rtl/stm_clock_div2.sv", "rtl/stm_sram_128x64.sv", "rtl/stm_sram_bank.sv", "rtl/stm_fifo_ctrl.sv", "rtl/stm_arbiter.sv", "rtl/stm_header.sv", "rtl/stm_stream_packer.sv", "rtl/stm_atb_master.sv", "rtl/stm_trigger.sv", "rtl/stm_apb_regs.sv", "rtl/kunzum_stm.sv", "tb/stm_ref_pkg.sv", "tb/kunzum_stm_tb.sv"]
+plusargs = ["+test=scan_capture"]
+
 # Scan, stitched by the flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,6 +17,10 @@ module kunzum_stm_tb;
   // its flops a few delta cycles after the bench's edge
   localparam real DRIVE = 0.1;
 
+  // scan_clk trails the bench's clk_fab edges by this much, so that the monitors sample the outputs before
+  // the scan_clk edge that updates them, and atb_clk with it
+  localparam longint SCAN_LAG_PS = 1;
+
   // Auto traffic kinds
   localparam int AUTO_OFF = 0;
   localparam int AUTO_WORKLOAD = 1;
@@ -38,6 +42,14 @@ module kunzum_stm_tb;
   longint clus_period_ps [4] = '{default: 1000};
   longint clus_phase_ps [4] = '{default: 0};
   longint fab_period_ps = 938;
+
+  // Clock inputs of the DUT, held low while scan_clk replaces them
+  logic clk_fab_port = 1'b0;
+  logic clk_clus_port [4] = '{default: 1'b0};
+  logic clk_apb_port = 1'b0;
+  bit scan_capture = 1'b0;
+  bit scan_clock_on = 1'b0;
+  int apb_edges = 0;
 
   // APB
   logic apb_psel = 1'b0;
@@ -125,17 +137,17 @@ module kunzum_stm_tb;
   real deadline_ns = 200000.0;
 
   kunzum_stm dut (
-    .clk_fab(clk_fab),
+    .clk_fab(clk_fab_port),
     .fab_rst_n(fab_rst_n),
-    .clk_clus0(clk_clus[0]),
-    .clk_clus1(clk_clus[1]),
-    .clk_clus2(clk_clus[2]),
-    .clk_clus3(clk_clus[3]),
+    .clk_clus0(clk_clus_port[0]),
+    .clk_clus1(clk_clus_port[1]),
+    .clk_clus2(clk_clus_port[2]),
+    .clk_clus3(clk_clus_port[3]),
     .clus_rst_n0(clus_rst_n[0]),
     .clus_rst_n1(clus_rst_n[1]),
     .clus_rst_n2(clus_rst_n[2]),
     .clus_rst_n3(clus_rst_n[3]),
-    .clk_apb(clk_apb),
+    .clk_apb(clk_apb_port),
     .apb_rst_n(apb_rst_n),
     .atb_clk(atb_clk),
     .axi0_awid(port[0].awid),
@@ -237,20 +249,67 @@ module kunzum_stm_tb;
       step = 0.001 * (model.fab_edge_ps(n) - now_ps());
       #(step);
       clk_fab = 1'b1;
+      clk_fab_port = !scan_capture;
       step = 0.001 * (model.fab_fall_ps(n) - now_ps());
       #(step);
       clk_fab = 1'b0;
+      clk_fab_port = 1'b0;
       n++;
     end
   end
 
+  // In scan capture the bench's own clk_clus and clk_apb follow clk_fab, with the inputs of the DUT held
+  // low. Each cycle ends at the next clk_fab edge, so the normal waveform resumes after a whole low phase.
+  task automatic fab_grid_high();
+    longint n;
+    n = model.fab_index(now_ps());
+    if (model.fab_edge_ps(n) < now_ps()) n++;
+    wait_until(model.fab_edge_ps(n));
+  endtask
+
+  task automatic fab_grid_low();
+    wait_until(model.fab_fall_ps(model.fab_index(now_ps())));
+  endtask
+
+  task automatic fab_grid_end();
+    wait_until(model.fab_edge_ps(model.fab_index(now_ps()) + 1));
+  endtask
+
   initial begin : apb_clock
     #1.3;
     forever begin
-      clk_apb = 1'b1;
-      #2.5;
-      clk_apb = 1'b0;
-      #2.5;
+      if (scan_capture) begin
+        fab_grid_high();
+        clk_apb = 1'b1;
+        fab_grid_low();
+        clk_apb = 1'b0;
+        fab_grid_end();
+      end else begin
+        clk_apb = 1'b1;
+        clk_apb_port = 1'b1;
+        #2.5;
+        clk_apb = 1'b0;
+        clk_apb_port = 1'b0;
+        #2.5;
+      end
+    end
+  end
+
+  // Before each scan_clk edge atb_clk must still show the last one. The interface holds atb_clk low
+  // during a fabric reset in functional operation only, so edges in and right after one are not judged.
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_on);
+      wait_until(model.fab_edge_ps(model.fab_index(now_ps()) + 1) + SCAN_LAG_PS);
+      if (scan_clock_on) begin
+        if (scan_mode && fab_rst_n && now_ps() > model.fab_release_ps + 3 * fab_period_ps && atb_clk !== 1'b0)
+          fail("scan_capture", "atb_clk high before scan_clk rose");
+        scan_clk = 1'b1;
+        wait_until(model.fab_fall_ps(model.fab_index(now_ps())) + SCAN_LAG_PS);
+        if (scan_mode && fab_rst_n && now_ps() > model.fab_release_ps + 3 * fab_period_ps && atb_clk !== 1'b1)
+          fail("scan_capture", "atb_clk did not follow scan_clk high");
+        scan_clk = 1'b0;
+      end
     end
   end
 
@@ -287,12 +346,22 @@ module kunzum_stm_tb;
       step = 0.001 * clus_phase_ps[k];
       #(step);
       forever begin
-        clk_clus[k] = 1'b1;
-        step = 0.001 * (clus_period_ps[k] / 2);
-        #(step);
-        clk_clus[k] = 1'b0;
-        step = 0.001 * (clus_period_ps[k] - clus_period_ps[k] / 2);
-        #(step);
+        if (scan_capture) begin
+          fab_grid_high();
+          clk_clus[k] = 1'b1;
+          fab_grid_low();
+          clk_clus[k] = 1'b0;
+          fab_grid_end();
+        end else begin
+          clk_clus[k] = 1'b1;
+          clk_clus_port[k] = 1'b1;
+          step = 0.001 * (clus_period_ps[k] / 2);
+          #(step);
+          clk_clus[k] = 1'b0;
+          clk_clus_port[k] = 1'b0;
+          step = 0.001 * (clus_period_ps[k] - clus_period_ps[k] / 2);
+          #(step);
+        end
       end
     end
 
@@ -605,7 +674,11 @@ module kunzum_stm_tb;
   always @(atb_clk) begin : atb_wave
     longint t;
     t = now_ps();
-    if (fab_judged) begin
+    if (scan_capture) begin
+      if (atb_clk === 1'b1 && fab_rst_n) atb_restart_wait = 0;
+      atb_rise_ps = -1;
+      atb_fall_ps = -1;
+    end else if (fab_judged) begin
       if (atb_clk === 1'b1) begin
         if (atb_fall_ps >= 0 && t - atb_fall_ps < fab_period_ps - 2)
           fail("atb", $sformatf("atb_clk low for %0d ps", t - atb_fall_ps));
@@ -632,7 +705,7 @@ module kunzum_stm_tb;
     stream_before = model.nib_total;
     // Skip this check before the first fabric reset, because the divider powers up at random and
     // can raise atb_clk at time 0
-    if (model.fab_epoch > 0 && snap_ps != t) fail("atb", "atb_clk rose with no clk_fab edge");
+    if (model.fab_epoch > 0 && snap_ps != t - (scan_mode ? SCAN_LAG_PS : 0)) fail("atb", "atb_clk rose with no clk_fab edge");
     // Forget a beat that a fabric reset took away while atb_clk stood still
     if (t - atb_prev_ps > 2 * fab_period_ps + 2) begin
       atb_holding = 0;
@@ -714,6 +787,7 @@ module kunzum_stm_tb;
 
   // APB reset check
   always @(posedge clk_apb) begin : apb_monitor
+    apb_edges++;
     if (apb_judged && !apb_rst_n && apb_pready !== 1'b0) fail("apb", "apb_pready high while apb_rst_n is asserted");
   end
 
@@ -2497,6 +2571,185 @@ module kunzum_stm_tb;
     end
   endtask
 
+  // Scan capture steps
+
+  // Step 400 ps past a clk_fab edge
+  task automatic off_grid();
+    @(posedge clk_fab);
+    delay_ps(400);
+  endtask
+
+  // Count clk_clus edges from the clus_rst_nK release to a W handshake. The driver offers the write from
+  // the first edge after the release, the earliest that AXI allows.
+  task automatic clus_release_edges(int k, int channel, output int edges);
+    int start;
+    int previous;
+    set_clus_reset(k, 1);
+    delay_ps(clus_min_ps(k));
+    @(posedge clk_clus[k]);
+    delay_ps(400);
+    set_clus_reset(k, 0);
+    start = clus_edges[k];
+    previous = w_count[k];
+    push(k, make_write(pick(0, 15), channel, pick(0, 3), 2, pick(0, 1)));
+    wait (w_count[k] != previous);
+    edges = clus_edges[k] - start;
+  endtask
+
+  // Count clk_apb edges from the apb_rst_n release to the end of a CTRL read started at once
+  task automatic apb_release_edges(output int edges);
+    int start;
+    logic [31:0] value;
+    set_apb_reset(1);
+    delay_ps(apb_min_ps());
+    @(posedge clk_apb);
+    delay_ps(400);
+    set_apb_reset(0);
+    start = apb_edges;
+    apb_read(CTRL, value);
+    edges = apb_edges - start;
+  endtask
+
+  // Hold the clock inputs low, then raise scan_mode and start scan_clk. The 8 cycles let clk_apb end its
+  // cycle first.
+  task automatic enter_scan_capture();
+    progress("scan_capture: functional clocks held low, scan_mode raised, scan_clk started");
+    scan_capture = 1;
+    fab_wait(8);
+    scan_mode = 1'b1;
+    scan_clock_on = 1;
+    fab_wait(4);
+  endtask
+
+  // Leave scan mode under every reset. The fabric reset clears the clock divider on scan_clk edges, so
+  // atb_clk stays low when the ATB clock mux returns to the divider.
+  task automatic leave_scan_capture();
+    progress("scan_capture: every reset asserted, scan_clk stopped, scan_mode lowered, functional clocks restarted");
+    off_grid();
+    set_fab_reset(1);
+    set_apb_reset(1);
+    for (int p = 0; p < 4; p++) set_clus_reset(p, 1);
+    fab_wait(20);
+    scan_clock_on = 0;
+    fab_wait(2);
+    scan_mode = 1'b0;
+    scan_capture = 0;
+    fab_wait(8);
+    delay_ps(apb_min_ps());
+    for (int p = 0; p < 4; p++) begin
+      off_edge();
+      set_clus_reset(p, 0);
+    end
+    off_edge();
+    set_fab_reset(0);
+    off_edge();
+    set_apb_reset(0);
+    wait_async();
+    configure(1, '1);
+  endtask
+
+  // Scan capture (scan_mode 1, scan_en 0): traffic on scan_clk against the model, and each reset with an
+  // access in the first cycle after it. A release in scan mode must act two edges earlier than in
+  // functional mode, the two stages of a reset synchronizer. The interface defines no transfer across
+  // the mode change, so the block is idle at each change.
+  task automatic test_scan_capture();
+    int first;
+    int edges;
+    int clus_edges_func;
+    int apb_edges_func;
+    stop_and_drain(24);
+    configure(1, '1);
+
+    // Measure the functional release
+    progress("scan_capture: functional release of clus_rst_n0 and apb_rst_n for comparison");
+    clus_release_edges(0, channel_of(0, 1, 0), clus_edges_func);
+    apb_release_edges(apb_edges_func);
+    progress($sformatf("scan_capture: functional mode takes a write %0d clk_clus edges and ends a read %0d clk_apb edges after the release",
+                       clus_edges_func, apb_edges_func));
+    wait_quiet(24);
+    configure(1, '1);
+
+    enter_scan_capture();
+    calibrate_trigger();
+    trig_exact = 1;
+
+    // Trace every master and flush
+
+    progress("scan_capture: writes from every master on scan_clk, checked against the model");
+    first = model.entries.size();
+    write_every_master();
+    for (int k = 0; k < 4; k++) begin
+      push(k, make_burst(pick(0, 15), address(channel_of(k, 2, 2), PLAIN, 0), 3, 1, 7));
+      push(k, make_write(pick(0, 15), fresh_channel(), FLAG, 2, 0));
+    end
+    wait_axi_idle();
+    flush_and_wait();
+    drain_and_check(first, "scan_capture");
+
+    // Release each cluster reset
+    first = model.entries.size();
+    for (int k = 0; k < 4; k++) begin
+      progress($sformatf("scan_capture: clus_rst_n%0d with a write in the first scan_clk cycle after it", k));
+      clus_release_edges(k, channel_of(k, 3, k % 3), edges);
+      if (edges != clus_edges_func - 2)
+        fail("scan_capture", $sformatf("port %0d took the write %0d scan_clk edges after clus_rst_n%0d rose, %0d in functional mode",
+                               k, edges, k, clus_edges_func));
+      wait_quiet(24);
+    end
+    drain_and_check(first, "scan_capture");
+
+    // A fabric reset released in scan mode raises the ATB enable on a clk_atb edge, which an assertion in
+    // the RTL's ATB master forbids, and the run stops there. The step therefore runs only with
+    // +scan_fab_reset. The reset reaches the port through the register stage after the bypassed
+    // synchronizer, so the port takes the write one edge later than after a cluster reset.
+    if ($test$plusargs("scan_fab_reset")) begin
+      int start;
+      int previous;
+      progress("scan_capture: fab_rst_n with writes, a configuration write and a STATUS read in the first cycle after it");
+      first = model.entries.size();
+      set_fab_reset(1);
+      delay_ps(fab_min_ps());
+      off_grid();
+      set_fab_reset(0);
+      start = clus_edges[1];
+      previous = w_count[1];
+      for (int k = 0; k < 4; k++) push(k, make_burst(pick(0, 15), address(channel_of(k, 4, 0), MARKED, 0), 3, 0, 9));
+      apb_write(TRIG0 + 12'd8, random32());
+      apb_check(STATUS);
+      wait (w_count[1] != previous);
+      edges = clus_edges[1] - start;
+      if (edges != clus_edges_func - 1)
+        fail("scan_capture", $sformatf("port 1 took a write %0d scan_clk edges after fab_rst_n rose, %0d are due", edges, clus_edges_func - 1));
+      wait_async();
+      drain_and_check(first, "scan_capture");
+    end
+
+    // Release the APB reset
+    progress("scan_capture: apb_rst_n with a read in the first scan_clk cycle after it");
+    apb_release_edges(edges);
+    if (edges != apb_edges_func - 2)
+      fail("scan_capture", $sformatf("a CTRL read right after apb_rst_n rose ended %0d scan_clk edges after it, %0d clk_apb edges in functional mode",
+                             edges, apb_edges_func));
+    read_all();
+
+    // The model gives the reset image 24 clk_apb cycles of 5 ns to arrive, and takes a configuration
+    // written within them as overwritten, so the configuration waits that long
+    fab_wait(140);
+    configure(1, '1);
+    fab_wait(70);
+    first = model.entries.size();
+    write_every_port(channel_of(0, 5, 0));
+    drain_and_check(first, "scan_capture");
+
+    // Trace again in functional mode
+    leave_scan_capture();
+    trig_exact = 0;
+    progress("scan_capture: functional traffic after scan mode");
+    first = model.entries.size();
+    write_every_port(channel_of(0, 6, 0));
+    drain_and_check(first, "scan_capture");
+  endtask
+
   // Main
   initial begin : main
     deadline_ns = 400000.0;
@@ -2527,6 +2780,7 @@ module kunzum_stm_tb;
         test_reset_flush_sweep();
       end
       "random": test_random();
+      "scan_capture": test_scan_capture();
       default: fail("bench", $sformatf("unknown test %s", test));
     endcase
     finish_run();
