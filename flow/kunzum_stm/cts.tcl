@@ -117,6 +117,14 @@ foreach inst $chain {
 }
 lappend places [find_inst u_atb_mux/u_cell] [expr {($x + $gate_x) / 2.0}] [expr {($column_y + $gate_y) / 2.0}]
 
+# Keep each moved mux's select inverter one row above it
+# Left where the global placer had put it, the clk_fab mux's inverter stayed at the north edge, 170 um
+# of wire from the mux, and the mux's select pin saw 347 ps of slew at the slow corner (run
+# kunzum_stm-17), over the Liberty's 320 ps.
+lappend places [find_inst u_fab_mux/u_inv] $column_x [expr {$column_y + $row_height}]
+lappend places [find_inst u_atb_mux/u_inv] [expr {($x + $gate_x) / 2.0}] \
+  [expr {($column_y + $gate_y) / 2.0 + $row_height}]
+
 # Keep the divider's other loads and its lockup latch one row below it, so that neither its output nor
 # the early tap carries a long wire
 set others {}
