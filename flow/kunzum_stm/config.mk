@@ -37,8 +37,8 @@ export SYNTH_ARGS = -noabc
 export TOP_UTILIZATION = 52
 export TOP_ASPECT = 0.665
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
-# The routed top held 1.37 times its synthesized cell area in run kunzum_stm-7 (3,006 to 4,116 um2
-# with taps) and 1.33 times in run kunzum_stm-16 (2,990 to 3,966 um2). The outline sizes for the larger.
+# The routed top of run kunzum_stm-7 held 1.37 times the synthesized cell area (3,006 to 4,116 um2
+# with taps), which is what the outline sizes for
 export TOP_GROWTH = 1.37
 export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl

@@ -93,13 +93,9 @@ while {$inst ne $divider} {
 # there, they put the trunk to the partition pins or the divider's path to clk_atb tens of ps behind the
 # register tree. The clk_fab mux and the divider are set down at the middle of the partition column's
 # east edge, the clk_atb mux halfway from there to the ATB master's output clock gate, and all are
-# legalized. Offsets are in um, east of the pins and along one row of 0.27 um.
-set mux_offset 1.5
-set divider_offset 4.0
-set cell_pitch 2.0
-set row_height 0.27
+# legalized.
 set pin_points [lmap iterm $port_pins {iterm_center $iterm}]
-set column_x [expr {[lindex $pin_points 0 0] + $mux_offset}]
+set column_x [expr {[lindex $pin_points 0 0] + 1.5}]
 set column_y [expr {[tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 1}]] / [llength $pin_points]}]
 lassign [inst_center [find_inst u_atb_master/u_out_gate/u_icg]] gate_x gate_y
 set chain {}
@@ -109,21 +105,13 @@ while {$inst ne $divider} {
   set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
   set inst [[[$input getNet] getFirstOutput] getInst]
 }
-set places [list [find_inst u_fab_mux/u_cell] $column_x $column_y $divider [expr {$column_x + $divider_offset}] $column_y]
-set x [expr {$column_x + $divider_offset}]
+set places [list [find_inst u_fab_mux/u_cell] $column_x $column_y $divider [expr {$column_x + 4.0}] $column_y]
+set x [expr {$column_x + 4.0}]
 foreach inst $chain {
-  set x [expr {$x + $cell_pitch}]
+  set x [expr {$x + 2.0}]
   lappend places $inst $x $column_y
 }
 lappend places [find_inst u_atb_mux/u_cell] [expr {($x + $gate_x) / 2.0}] [expr {($column_y + $gate_y) / 2.0}]
-
-# Keep each moved mux's select inverter one row above it
-# Left where the global placer had put it, the clk_fab mux's inverter stayed at the north edge, 170 um
-# of wire from the mux, and the mux's select pin saw 347 ps of slew at the slow corner (run
-# kunzum_stm-17), over the Liberty's 320 ps.
-lappend places [find_inst u_fab_mux/u_inv] $column_x [expr {$column_y + $row_height}]
-lappend places [find_inst u_atb_mux/u_inv] [expr {($x + $gate_x) / 2.0}] \
-  [expr {($column_y + $gate_y) / 2.0 + $row_height}]
 
 # Keep the divider's other loads and its lockup latch one row below it, so that neither its output nor
 # the early tap carries a long wire
@@ -140,10 +128,10 @@ foreach iterm $divider_clocks {
     lappend others $inst
   }
 }
-set x [expr {$column_x + $cell_pitch}]
+set x [expr {$column_x + 2.0}]
 foreach inst $others {
-  lappend places $inst $x [expr {$column_y - $row_height}]
-  set x [expr {$x + $cell_pitch}]
+  lappend places $inst $x [expr {$column_y - 0.27}]
+  set x [expr {$x + 2.0}]
 }
 foreach {inst x y} $places {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -181,48 +169,6 @@ set register_tops [lmap iterm [$fab_root getITerms] {expr {[$iterm isInputSignal
 # on the partition's east edge, 60 um from their registers in the north rows, with 95.5 ps of clock
 # slew at the typical corner after routing (run kunzum_stm-15).
 detailed_placement
-
-# Hang each register that the builder left on a branch net on the nearest buffer of that net
-# The builder can leave a lone register on a net that feeds the next level of buffers, where it sees
-# the whole branch wire: u_fifo_ctrl3/count[34] sat 63 um from its driver with 164 ps of clock slew
-# at the slow corner in run kunzum_stm-17, against 47 ps for the worst register of run kunzum_stm-16.
-set rehung 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [$inst findITerm CLK]
-  set net [$clock getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
-      lappend buffers [$iterm getInst]
-    }
-  }
-  if {![llength $buffers]} {
-    continue
-  }
-  lassign [iterm_center $clock] x y
-  set nearest ""
-  set nearest_distance 0.0
-  foreach buffer $buffers {
-    lassign [inst_center $buffer] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $buffer
-      set nearest_distance $distance
-    }
-  }
-  $clock disconnect
-  $clock connect [output_net $nearest]
-  incr rehung
-  puts [format "cts: %s taken off %s onto %s, %.1f um away" [$inst getName] [$net getName] \
-    [$nearest getName] $nearest_distance]
-}
-puts "cts: $rehung registers taken off branch nets"
 
 # Bring each leaf buffer that legalization took away from its registers back to them
 # A leaf drives registers and the builder's dummy loads alone. One more than TOP_CTS_LEAF_REACH from

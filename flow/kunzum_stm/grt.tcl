@@ -80,6 +80,6 @@ close $report
 if {$overflow > 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt-overflow.odb
   file rename -force $::env(WORK_HOME)/reports/grt.txt $::env(WORK_HOME)/reports/grt-overflow.txt
-  utl::error FLW 922 "global route overflow of $overflow, see $::top_congestion"
+  utl::error FLW 921 "global route overflow of $overflow, see $::top_congestion"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -2,6 +2,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Sum areas by kind
 set port_area 0.0
 set sram_area 0.0
@@ -24,8 +31,8 @@ foreach inst [$block getInsts] {
 # Size the top region for the cells that routing leaves, and the die at the aspect of the goal
 # Scan, the clock trees, taps and repair grow the synthesized cell area by TOP_GROWTH.
 set growth $::env(TOP_GROWTH)
-set target [expr {$::env(TOP_UTILIZATION) / 100.0}]
-set aspect $::env(TOP_ASPECT)
+set target [expr {[setting TOP_UTILIZATION 52] / 100.0}]
+set aspect [setting TOP_ASPECT 0.665]
 set grown [expr {$growth * $cell_area}]
 set top_region [expr {($sram_area + $grown) / $target}]
 set die_area [expr {$port_area + $top_region}]

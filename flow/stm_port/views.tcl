@@ -75,14 +75,13 @@ puts "stm_port views: $view parasitics read from $spef, $unannotated unloaded dr
 
 # Drive the pins as the top does
 # The model's arcs are scalar, so they hold for one slew only. These are the
-# slews in flat timing of runs kunzum_stm-16 and stm_port-14 at the first
-# loads behind the partition's pins: the latest of the four copies for the
-# clock pins, and the median of the AXI inputs. typical lies between the two
-# corners.
+# slews at the partition's pins in flat timing of runs kunzum_stm-12 and
+# stm_port-12: clock pins, and the median of the AXI inputs. typical lies
+# between the two corners.
 set pin_slews [dict get {
-  slow {clk_clus 15 clk_fab 25 data 12}
-  typical {clk_clus 13 clk_fab 23 data 9}
-  fast {clk_clus 11 clk_fab 20 data 6}
+  slow {clk_clus 14 clk_fab 25 data 36}
+  typical {clk_clus 12 clk_fab 23 data 26}
+  fast {clk_clus 10 clk_fab 20 data 17}
 } $view]
 set_input_transition [dict get $pin_slews clk_clus] [get_ports clk_clus]
 set_input_transition [dict get $pin_slews clk_fab] [get_ports clk_fab]
