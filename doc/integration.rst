@@ -478,8 +478,10 @@ The resets can be asserted and released in any order, and each one alone, as
 the *Kunzum-STM interface* document describes under Resets. Keep the clocks
 running through each reset, because the minimum lengths count their cycles,
 the synchronizers release on them, and clk_fab must run for the divider to
-stop ``atb_clk``. The testbench starts the clocks 12 cycles before its first
-reset. A reset held from time zero has not been simulated.
+stop ``atb_clk``. The self-checking testbench starts the clocks 12 cycles
+before its first reset. A start with every reset held from time zero is
+simulated in four-state RTL simulation only, which finds every control output
+known after the resets and checks no traffic.
 
 After a fabric reset, no write leaves its crossing FIFO until the clk_fab
 side has loaded the register image, and the clk_fab side takes no image while
@@ -582,7 +584,11 @@ kunzum_stm-16, with the partition's routed netlist of run stm_port-14 under
 each ``u_port{k}``, and passed all eight; the table gives its counts. Only
 shift is constrained. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0,
 has no constraints and was not timed, and no test patterns or fault coverage
-have been produced.
+have been produced. The testbench's ``scan_capture`` run simulates capture
+on the RTL, with scan_clk in place of every clock: traffic, triggers and
+each reset with an access right after it. The release of ``fab_rst_n`` in
+that mode is not simulated to the end, because the ATB master's assertion
+for the divided clk_atb stops the run there.
 
 Timing views
 ------------
@@ -730,7 +736,11 @@ Open items
   for that reference. The partition is signed off (SIGNOFF PASS, run
   stm_port-14).
 - The partition's views are written with the pins' slews measured at the top
-  in runs kunzum_stm-12 and stm_port-12.
+  in runs kunzum_stm-12 and stm_port-12. In run kunzum_stm-16 the AXI inputs
+  reach the partition at a median of 12 ps (slow) and 6 ps (fast), where the
+  views assume 36 and 17 ps. Written at the measured slews, the views' arcs
+  move by up to 9.4 ps (slow) and 4.0 ps (fast). Flat timing meets the AXI
+  paths (Port budgets).
 - A mirrored placement of the macro and chip routing over it have not been
   checked (Outline and pins).
 - The merged GDS of the hand-off has not been run through the DRC deck as a

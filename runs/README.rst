@@ -135,6 +135,23 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0
      - 3,445 (57.2%)
+   * - stm_port-15
+     - sign-off of the stm_port-14 database with views written again at the
+       pin slews of kunzum_stm-16 (record ``kunzum_stm-17``), SIGNOFF PASS
+     - 0.004
+     - 0.000
+     - 0.011 (shift 0.010)
+     - 0
+     - 0
+     - 3,445 (57.2%)
+   * - stm_port-16
+     - sign-off as stm_port-15 with the scan capture run, SIGNOFF PASS
+     - 0.004
+     - 0.000
+     - 0.011 (shift 0.010)
+     - 0
+     - 0
+     - 3,445 (57.2%)
    * - `kunzum_stm-1 <kunzum_stm-1.rst>`_
      - detailed placement (pin access failed)
      - -0.003
@@ -263,6 +280,23 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0
      - 3,809 (51.1%)
+   * - `kunzum_stm-17 <kunzum_stm-17.rst>`_
+     - GDS in trial c on the views of stm_port-15, SIGNOFF FAIL (clocks),
+       sdc open; flow not kept
+     - 0.037
+     - 0.000
+     - 0.010 (shift 0.010)
+     - 0
+     - 53 at the ECO's last router pass, 0 in the sign-off routing check
+     - 3,854 (51.3%)
+   * - `kunzum_stm-18 <kunzum_stm-18.rst>`_
+     - GDS, trial of a leaf split, not signed off; flow not kept
+     - 0.029 (flow, slow)
+     - 0.000
+     - 0.002 (shift -0.012), flow
+     - 0
+     - 2 at the ECO's last router pass
+     - 3,863 (flow)
    * - `release-1.0 <release-1.0.rst>`_
      - GDS of both levels from a fresh clone of commit bcc70a2; partition
        SIGNOFF PASS, top SIGNOFF OPEN (sdc on a tool row), as runs
