@@ -153,8 +153,9 @@ short). Sign-off of a partition must not run beside the top's.
      - setup +71.9 ps (slow), hold +18.6 ps (fast)
      - setup +72.2 ps (slow), hold +20.6 ps (fast)
 
-The partition ports' share of hold buffers doubled, because the new views
-give the AXI inputs' real slew and so their full hold requirement. The
+The partition ports' share of hold buffers doubled with the new views,
+whose arcs at the partition's pins moved by up to 4.0 ps at the fast
+corner. The
 worst slew of the top is the inverter that drives ``ts_north[8]`` from the
 north edge to all four partitions, 0.2 ps under the limit. No repair step
 buffered that net.
