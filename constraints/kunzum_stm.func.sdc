@@ -157,12 +157,14 @@ foreach port {0 1 2 3} {
 }
 
 # Cluster clock crossings at the partitions
-# The partitions synchronize what enters their clk_clus side from clk_fab (the fabric reset, and
-# scan_in, whose chains start on clk_clus flops). At the top these paths end on a partition pin
-# whose arc belongs to clk_clus, so each gets the one-period bound of an asynchronous crossing.
+# Two clk_fab signals enter a partition's clk_clus side, each into its synchronizers: the fabric
+# reset, and scan_in, whose chains start on clk_clus flops. At the top these paths end on the
+# partition pin, whose arc belongs to clk_clus, so each gets the one-period bound of an
+# asynchronous crossing. Any other path from clk_fab to clk_clus stays timed as it is.
 foreach port {0 1 2 3} {
-  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_clus$port]
-  set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_clus$port]
+  set entry [get_pins "u_port$port/fab_rst_n u_port$port/scan_in*"]
+  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_fab] -through $entry -to [get_clocks clk_clus$port]
+  set_false_path -hold -from [get_clocks clk_fab] -through $entry -to [get_clocks clk_clus$port]
 }
 
 # Configuration image crossing

@@ -71,15 +71,25 @@ set_false_path -hold -from [get_clocks clk_clus] -to [get_pins {u_fifo.u_wr_sync
 set_max_delay 937.5 -ignore_clock_latency -from [get_cells {u_fifo.g_entry*}] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_cells {u_fifo.g_entry*}] -to [get_clocks clk_fab]
 
+# The read side waits for link_clus_n to rise after link_async_n, and the
+# two change at least one clk_clus period apart. Half a clk_fab period on
+# each keeps them in that order across the synchronizers.
+set link_fab_entry [get_pins {u_link_async_fab_sync.meta*/D u_link_clus_fab_sync.meta*/D}]
+set_max_delay 468.75 -ignore_clock_latency -from [get_clocks clk_clus] -to $link_fab_entry
+set_false_path -hold -from [get_clocks clk_clus] -to $link_fab_entry
+
 # Crossings from clk_fab to clk_clus
 # Bound the read pointer's Gray bits as the write pointer's.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_pins {u_fifo.u_rd_sync.meta*/D}]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_pins {u_fifo.u_rd_sync.meta*/D}]
 
-# The fabric reset also clears the clk_clus side of the link, through the
-# reset synchronizer u_link_clus_sync.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks clk_clus]
-set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks clk_clus]
+# The fabric reset enters clk_clus only at the asynchronous clear of
+# u_link_clus_sync, whose output the first stage of u_link_clus_retime
+# samples. Bound those wires to one clk_fab period and leave removal and
+# hold to the two synchronizers.
+set link_clus_entry [get_pins {u_link_clus_sync.meta*/RESETN u_link_clus_sync.held*/RESETN u_link_clus_retime.meta*/D}]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports fab_rst_n] -to $link_clus_entry
+set_false_path -hold -from [get_ports fab_rst_n] -to $link_clus_entry
 
 # Scan chains
 # A chain enters from scan_in on whichever clock tree its first flop is on.
@@ -97,7 +107,7 @@ if {[llength $lockups]} {
 }
 
 # Asynchronous cluster reset
-# clus_rst_n reaches only the reset synchronizers of both clocks. Bound its
+# clus_rst_n reaches only the two reset synchronizers on clk_clus. Bound its
 # wire to one clk_fab period and leave removal to the synchronizers.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports clus_rst_n]
 set_false_path -hold -from [get_ports clus_rst_n]

@@ -247,11 +247,9 @@ module stm_axi_slave
     end
   end
 
-  // Gate the readies with the reset itself, so that they are low while either
-  // reset is asserted. A fabric reset alone can fall just before a clk_clus
-  // edge while the master runs on, so the master and the kept burst state may
-  // resolve that one edge differently.
-  assign axi_awready = awready_q && link_rst_n;
-  assign axi_wready = wready_q && link_rst_n;
+  // Gate the readies with both resets: the link reset, which changes only at
+  // clk_clus edges, and the cluster reset, which drops them at once.
+  assign axi_awready = awready_q && link_rst_n && axi_rst_n;
+  assign axi_wready = wready_q && link_rst_n && axi_rst_n;
 
 endmodule

@@ -91,7 +91,6 @@ module stm_cdc_fifo
   // Synchronize the write pointer
   logic [3:0] wr_gray_sync;
   logic       rd_empty;
-  logic       rd_pop;
 
   stm_sync #(
     .WIDTH(4)
@@ -101,19 +100,12 @@ module stm_cdc_fifo
     .q(wr_gray_sync)
   );
 
-  assign rd_empty = rd_gray == wr_gray_sync;
-
-  // Reset crossing. Either reset clears both sides. A pointer that one side
-  // clears reaches the other side two of its edges later, and that side is
-  // then in reset too (rd_link_n falls with clus_rst_n, and one rd_clk edge
-  // after fab_rst_n), so a pointer jump is never taken as data. Each reset
-  // outlasts both sides' clearing plus the synchronizer delay, so each side
-  // leaves reset seeing the other's pointer at zero, whichever side is
-  // released first. rd_link_n can fall just before an edge, so the pointer and
-  // rd_valid may resolve either way on that edge. The data register is loaded
-  // without the reset term, so it always holds a whole, published entry.
+  // Reset crossing. Either reset clears both sides, each on its own clock's
+  // edges. rd_link_n stays low until the write side has been cleared, so the
+  // read side never compares its cleared pointer with an older write
+  // pointer, and while it is low the FIFO reads as empty, also to the flush.
+  assign rd_empty = !rd_link_n || rd_gray == wr_gray_sync;
   assign rd_load = rd_advance && rd_allow && !rd_empty;
-  assign rd_pop = rd_load && rd_link_n;
 
   assign rd_bin_inc = rd_bin + 4'd1;
 
@@ -121,7 +113,7 @@ module stm_cdc_fifo
     if (!rd_link_n) begin
       rd_bin <= 4'd0;
       rd_gray <= 4'd0;
-    end else if (rd_pop) begin
+    end else if (rd_load) begin
       rd_bin <= rd_bin_inc;
       rd_gray <= rd_bin_inc ^ {1'b0, rd_bin_inc[3:1]};
     end
@@ -140,12 +132,13 @@ module stm_cdc_fifo
     if (!rd_rst_n) begin
       rd_valid <= 1'b0;
     end else if (rd_advance) begin
-      rd_valid <= rd_pop;
+      rd_valid <= rd_load;
     end
   end
 
   // Report both pointers for the flush
-  assign rd_wptr = {wr_gray_sync[3], ^wr_gray_sync[3:2], ^wr_gray_sync[3:1], ^wr_gray_sync[3:0]};
+  assign rd_wptr = rd_link_n ? {wr_gray_sync[3], ^wr_gray_sync[3:2], ^wr_gray_sync[3:1], ^wr_gray_sync[3:0]}
+                             : rd_bin;
   assign rd_rptr = rd_bin;
 
 endmodule

@@ -57,9 +57,12 @@ module stm_port
   assign scan_out = 2'b00;
 
   // Synchronize the resets
+  // u_link_clus_sync takes the link reset at once, also between clk_clus
+  // edges, and u_link_clus_retime passes it on at clk_clus edges only, so that
+  // the AXI readies, the burst state and the write pointer change on one edge.
+  logic link_async_n;
   logic link_clus_n;
   logic axi_rst_n;
-  logic clus_fab_n;
   logic fab_rst_q;
   logic link_fab_n;
 
@@ -67,7 +70,13 @@ module stm_port
     .clk(clk_clus),
     .rst_in_n(clus_rst_n && fab_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(link_clus_n)
+    .rst_out_n(link_async_n)
+  );
+
+  stm_sync u_link_clus_retime (
+    .clk(clk_clus),
+    .d(link_async_n),
+    .q(link_clus_n)
   );
 
   stm_reset_sync u_axi_sync (
@@ -77,19 +86,50 @@ module stm_port
     .rst_out_n(axi_rst_n)
   );
 
-  stm_reset_sync u_clus_fab_sync (
-    .clk(clk_fab),
-    .rst_in_n(clus_rst_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(clus_fab_n)
-  );
-
   // Register the fabric reset once to cut its fan-out path
   always_ff @(posedge clk_fab) begin
     fab_rst_q <= fab_rst_n;
   end
 
-  assign link_fab_n = clus_fab_n && fab_rst_q;
+  // Bring both link resets into clk_fab
+  logic link_async_fab_n;
+  logic link_clus_fab_n;
+
+  stm_sync u_link_async_fab_sync (
+    .clk(clk_fab),
+    .d(link_async_n),
+    .q(link_async_fab_n)
+  );
+
+  stm_sync u_link_clus_fab_sync (
+    .clk(clk_fab),
+    .d(link_clus_n),
+    .q(link_clus_fab_n)
+  );
+
+  // Hold the read side in reset until the write side has cleared its pointer
+  // clk_clus can be far slower than the fabric reset. link_clus_n follows
+  // link_async_n two clk_clus edges later and rises one edge after the write
+  // pointer clears, so the wait ends on link_clus_n low and then high, seen
+  // after link_async_n has risen.
+  logic link_low_seen;
+  logic link_done;
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_q || !link_async_fab_n) begin
+      link_low_seen <= 1'b0;
+      link_done <= 1'b0;
+    end else begin
+      if (!link_clus_fab_n) begin
+        link_low_seen <= 1'b1;
+      end
+      if (link_low_seen && link_clus_fab_n) begin
+        link_done <= 1'b1;
+      end
+    end
+  end
+
+  assign link_fab_n = fab_rst_q && link_done;
 
   // Accept AXI writes
   logic                  fifo_load;

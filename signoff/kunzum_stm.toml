@@ -95,14 +95,14 @@ scheme = "other"
 from = ["clus_rst_n0", "clus_rst_n1", "clus_rst_n2", "clus_rst_n3"]
 to = ["u_port*.clus_rst_n"]
 modes = ["func"]
-reason = "Each cluster reset reaches only its partition's reset synchronizers u_link_clus_sync, u_axi_sync (clk_clus) and u_clus_fab_sync (clk_fab)."
+reason = "Each cluster reset reaches only its partition's reset synchronizers u_link_clus_sync and u_axi_sync (clk_clus)."
 
 [[crossing]]
 scheme = "other"
 from = ["port_reset_n"]
 to = ["u_port*.fab_rst_n"]
 modes = ["func"]
-reason = "The registered fabric reset is synchronous to clk_fab, and reaches clk_clus only through the partition's reset synchronizer u_link_clus_sync."
+reason = "The registered fabric reset is synchronous to clk_fab, and reaches clk_clus only at the asynchronous clear of the partition's reset synchronizer u_link_clus_sync."
 
 [[crossing]]
 scheme = "other"

@@ -79,10 +79,10 @@ reason = "An entry is loaded on clk_fab only when the synchronized write pointer
 [[crossing]]
 scheme = "reset"
 from = ["clus_rst_n"]
-to = ["u_link_clus_sync.meta", "u_link_clus_sync.held", "u_axi_sync.meta", "u_axi_sync.held", "u_clus_fab_sync.meta", "u_clus_fab_sync.held"]
+to = ["u_link_clus_sync.meta", "u_link_clus_sync.held", "u_axi_sync.meta", "u_axi_sync.held"]
 stages = 2
 modes = ["func"]
-reason = "The cluster reset asserts asynchronously and is released through a two-flop reset synchronizer on each clock that it resets."
+reason = "The cluster reset asserts asynchronously and is released through the two-flop reset synchronizers of clk_clus. The clk_fab side of the crossing FIFO sees it only through u_link_async_fab_sync."
 
 [[crossing]]
 scheme = "reset"
@@ -90,7 +90,24 @@ from = ["fab_rst_n"]
 to = ["u_link_clus_sync.meta", "u_link_clus_sync.held"]
 stages = 2
 modes = ["func"]
-reason = "The fabric reset is synchronous to clk_fab, and clears the clk_clus side of the crossing FIFO through the reset synchronizer u_link_clus_sync."
+reason = "The fabric reset is synchronous to clk_fab and enters clk_clus only at the asynchronous clear of u_link_clus_sync, whose output u_link_clus_retime brings to clk_clus edges before it reaches the write pointer, the burst state or the AXI readies."
+
+# Link resets back to clk_fab
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_clus_sync.held"]
+to = ["u_link_async_fab_sync.meta"]
+stages = 2
+modes = ["func"]
+reason = "The link reset as taken on clk_clus. The read side of the crossing FIFO leaves its reset only after seeing it high, then the retimed link reset low and high."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_clus_retime.q"]
+to = ["u_link_clus_fab_sync.meta"]
+stages = 2
+modes = ["func"]
+reason = "The retimed link reset, which rises on the clk_clus edge after the write pointer has been cleared."
 
 # Scan capture
 [[extra_bench]]
