@@ -317,3 +317,24 @@ shows the result.
        earliest path over the latest.
      - views of run stm_port-14, run kunzum_stm-16 (flat hold +9.2 ps at the
        fast corner)
+   * - I15
+     - A fabric reset of minimum length that holds no edge of a slow cluster
+       clock left the write pointer of the crossing FIFO uncleared, while the
+       read side came out of reset at zero, so writes from before the reset
+       were traced again after the ASYNC.
+     - high
+     - The read side stays in reset until it has seen the clk_clus link
+       reset released and the retimed one low and then high, and the FIFO
+       reads as empty while it waits (the plan, Resets).
+     - ``+test=reset_slow_cluster``
+   * - I16
+     - The fabric reset cleared the AXI readies combinationally between
+       clk_clus edges, so a master that samples them later than the port's
+       own flops could count a beat that the port did not take, and the burst
+       never got its response.
+     - high
+     - The readies, the burst state and the write pointer take the link
+       reset from ``u_link_clus_retime``, which changes on clk_clus edges
+       only. The fabric reset's timing exceptions end at the synchronizers'
+       own pins.
+     - ``+test=reset_readies`` and the AXI output edge check in every run

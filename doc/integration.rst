@@ -475,18 +475,23 @@ macro on the clock of each domain that it resets.
      - the registers
 
 The resets can be asserted and released in any order, and each one alone, as
-the *Kunzum-STM interface* document describes under Resets. Keep the clocks
-running through each reset, because the minimum lengths count their cycles,
+the *Kunzum-STM interface* document describes under Resets. Keep each reset's
+clocks running through it, because the minimum lengths count their cycles,
 the synchronizers release on them, and clk_fab must run for the divider to
-stop ``atb_clk``. The self-checking testbench starts the clocks 12 cycles
+stop ``atb_clk``. The fabric reset needs no clk_clus{k} edge: a port whose
+cluster clock is slow or stopped takes it on its next edges, and its
+``awready`` and ``wready`` change only at those edges. The self-checking testbench starts the clocks 12 cycles
 before its first reset. A start with every reset held from time zero is
 simulated in four-state RTL simulation only, which finds every control output
 known after the resets and checks no traffic.
 
 After a fabric reset, no write leaves its crossing FIFO until the clk_fab
-side has loaded the register image, and the clk_fab side takes no image while
-the APB side is in reset. clk_apb must therefore run and ``apb_rst_n`` must
-be released, or the AXI ports stall once their FIFOs are full.
+side has loaded the register image and the port's clk_clus{k} side has been
+through the reset, and the clk_fab side takes no image while the APB side is
+in reset. With ``apb_rst_n`` held, the AXI ports stall once
+their FIFOs are full. With clk_apb stopped, the clk_fab side either loads the
+image that the registers hold or waits for clk_apb, and the AXI ports then
+stall once their FIFOs are full.
 
 The macro bounds each reset input from its port to one period of its domain
 (937.5 ps for ``fab_rst_n``, 1,000 ps for ``clus_rst_n{k}``, 5,000 ps for

@@ -10,8 +10,9 @@ document are for ``MASTERS`` = 16, the value that the design uses.
 Terms
 -----
 
-A *write* is one AXI4 write beat that is accepted with an OKAY response. A
-*master* is the source of a write, numbered 0 to 63 across the block. A
+A *write* is one AXI4 write beat that is accepted with an OKAY response, or a
+beat ahead of the faulty beat of a burst whose rule break is found on a beat
+(see `AXI4 write slave`_). A *master* is the source of a write, numbered 0 to 63 across the block. A
 *channel* is a 16-bit number taken from the address. A *packet* is a group of
 nibbles in the stream, and a *word* is the 128-bit unit in which the block
 stores packets internally. Cycle counts are clk_fab cycles unless stated.
@@ -176,7 +177,8 @@ Scan (south)
 ``scan_out[7:0]`` outputs. In functional operation ``scan_mode`` and
 ``scan_en`` must be 0. With ``scan_mode`` = 1, scan_clk replaces clk_fab,
 clk_atb, every clk_clus and clk_apb, and every reset synchronizer passes its
-reset input straight through.
+reset input straight through. With ``scan_mode`` at 1 the cycle counts and
+bounds of this document do not apply.
 
 AXI4 write slave
 ----------------
@@ -205,10 +207,11 @@ A 32-bit write takes the lane that ``addr[2]`` selects (``wdata[31:0]`` for
 0, ``wdata[63:32]`` for 1). A 64-bit write takes all of ``wdata``. A flag
 write carries no data.
 
-Bursts that break a rule in the table below get SLVERR. Their beats are taken
-and discarded, and none of them is traced. A burst whose rule break is found
-on one beat (strobes, ``wlast``) still traces the beats before that one and
-discards the beat and every beat after it.
+Bursts that break a rule in the table below get SLVERR, whatever the enables.
+Their beats are taken and discarded, and none of them is traced. A burst whose
+rule break is found on one beat (strobes, ``wlast``) still traces the beats
+before that one, which also match the triggers, and discards the beat and
+every beat after it.
 
 .. list-table:: Error responses
    :header-rows: 1
@@ -235,9 +238,10 @@ enable is clear, or while CTRL.ENABLE is clear, get OKAY and are discarded.
 The slave accepts one beat in each clk_clus cycle while its crossing FIFO has
 room, and the partition behind it keeps up with that rate whatever the load
 at the top, because words for full FIFOs are discarded there rather than
-held. Only a write whose C16 and packet do not fit one word together (a
-channel change on a timestamped 64-bit write) holds the port for one clk_fab
-cycle. It can take the address of the next burst while the data of the current
+held. Only a write whose C16 and packet do not fit one word together (a C16
+with a D64TS whose N is 6 or more) stalls the partition, for one clk_fab cycle
+while the two are packed in turn, which delays the writes behind it by that
+cycle. Nothing else stalls the partition. The slave can take the address of the next burst while the data of the current
 one flows, and it holds up to four responses for ``bready``. ``wvalid`` may
 come before ``awvalid``. Both ``awready`` and ``wready`` may fall in any cycle,
 and are low while the port's cluster reset is asserted and during a fabric
@@ -342,8 +346,10 @@ channel and last timestamp.
 
 - ASYNC clears all of this state. No sequence of packets contains 21 F nibbles
   in a row (the longest run is 17: a D64 of all ones followed by an opcode
-  F), so a reader that has lost its place finds the next ASYNC by searching
-  for that run.
+  F), so a reader finds an ASYNC by searching for that run. The block sends
+  ASYNC only after a fabric reset, so a reader decodes the stream from the
+  first beat after one, and a reader that has lost its place can resume only
+  at the next fabric reset.
 - M8 sets the current master.
 - OVF marks that trace of the current master was lost at this point. Its
   master field equals the current master.
@@ -504,14 +510,17 @@ The registers sit on the APB3 port at the byte addresses below. Bits 1:0 of
      - 0 SYNCED, 1 FABRST
      - RO
      - none (not stored)
-     - SYNCED is 1 when the clk_fab copy equals the registers. FABRST is 1
-       while the clk_fab domain is in reset.
+     - SYNCED is 0 from each configuration write, and from an APB or
+       fabric reset, until the clk_fab side has loaded the image that follows
+       it, also where no value changed, and 1 otherwise. FABRST is 1 while the
+       clk_fab domain is in reset.
    * - 0x008
      - TRACEID
      - 6:0 ID
      - RW
      - 0x01
-     - ``atb_id``.
+     - ``atb_id``. A new TRACEID applies from a beat boundary, and the stream
+       goes on under it without an ASYNC.
    * - 0x010
      - MASTER_EN0
      - 31:0
@@ -563,7 +572,8 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released inside the block on the
-clock of each domain that it resets.
+clock of each domain that it resets. At the AXI ports, whose interface reset
+is the cluster reset, the fabric reset takes effect on clk_clus{k} edges only.
 
 .. list-table::
    :header-rows: 1
@@ -585,26 +595,35 @@ clock of each domain that it resets.
 A reset of one domain alone does the following to traffic in flight:
 
 - ``fab_rst_n``: trace held in the block is lost, with no marker, and the
-  stream starts again with ASYNC. The reset reaches each AXI port's logic
-  through the clk_fab reset register stage, so each port holds ``awready`` and
-  ``wready`` low from at most 3 clk_fab cycles after ``fab_rst_n`` falls until
-  the reset ends, and discards the beats in its crossing FIFO, including any
-  taken in those first cycles.
+  stream starts again with ASYNC. The reset reaches each AXI port through the
+  clk_fab reset register stage, on the first clk_fab edge after ``fab_rst_n``
+  falls, and the port takes it on its second clk_clus{k} edge after that,
+  whatever the rate of clk_clus{k}, also where the reset has ended by then.
+  The port discards the beats in its crossing FIFO at that edge, with every
+  beat that it took up to and including that edge. It holds ``awready`` and
+  ``wready`` low from that edge until its fifth clk_clus{k} edge after the
+  reset leaves the port, on the third clk_fab edge after ``fab_rst_n`` rises.
+  The readies change only just after clk_clus{k} edges.
   Its bursts continue after the reset, and their responses are sent as usual.
   ``atb_clk`` stops low within 3 clk_fab cycles of the assertion, after a full
   high phase, and restarts after the reset. ``atb_valid`` and ``atb_afready``
   are low from the time ``atb_clk`` stops until the clk_atb logic has been
   cleared. After the reset the clk_fab side loads the register image before it
   takes any write out of a crossing FIFO, so early writes wait in the FIFO and
-  then hold the AXI port, and none is lost.
-- ``clus_rst_n{k}``: port k's bursts in progress end without responses, and
-  the beats in its crossing FIFO are discarded with no marker. Trace of port
-  k's writes that have left the FIFO is sent as usual. Other ports are not
-  affected.
+  then hold the AXI port, and none is lost. It also takes nothing out of a
+  port's crossing FIFO until that port's clk_clus{k} side has been through the
+  reset, so with clk_clus{k} stopped that port's FIFO reads as empty on the
+  clk_fab side, also to a flush, until the clock runs again.
+- ``clus_rst_n{k}``: port k's bursts in progress end without responses. The
+  clk_fab side takes the reset within 4 clk_fab cycles after
+  ``clus_rst_n{k}`` falls and discards the beats then in the crossing FIFO,
+  with no marker. Trace of port k's writes that have left the FIFO before is
+  sent as usual. Other ports are not affected.
 - ``apb_rst_n``: the registers return to their reset values, and the image is
   sent to the clk_fab side after the reset, which disables tracing. Until it
   arrives the clk_fab side keeps its old copy. ``apb_pready`` is low during
-  the reset.
+  the reset. A configuration write whose image is still on its way when
+  ``apb_rst_n`` falls may never take effect.
 
 An access in the first cycle after a reset ends is handled as usual, if need
 be with wait states.

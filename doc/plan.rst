@@ -352,13 +352,15 @@ synchronizers' own flops assert asynchronously and stay out of the scan chains.
        divider restarts
      - clk_atb logic
    * - ``clus_rst_n{k}`` and ``fab_rst_n``
-     - in the partition, on clk_clus
+     - in the partition, ``u_link_clus_sync`` on clk_clus, then
+       ``u_link_clus_retime``, which asserts and releases on clk_clus edges
      - the crossing FIFO's write side, and the AXI ready signals
    * - ``clus_rst_n{k}``
-     - in the partition, on clk_clus
+     - in the partition, ``u_axi_sync`` on clk_clus
      - the AXI protocol state
-   * - ``clus_rst_n{k}`` and ``fab_rst_n``
-     - in the partition, on clk_fab
+   * - ``fab_rst_n``, and ``clus_rst_n{k}`` through ``u_link_clus_sync``
+     - in the partition, the local register on clk_fab, and both link resets
+       brought back through two-flop synchronizers
      - the crossing FIFO's read side
    * - ``apb_rst_n``
      - ``u_apb_reset_sync`` on clk_apb
@@ -367,11 +369,19 @@ synchronizers' own flops assert asynchronously and stay out of the scan chains.
 The minimum lengths in the interface document cover these handshakes. A
 fabric reset of 16 clk_fab cycles clears the two synchronizer stages, the top's
 reset register stage and the partition's local reset register, and stops the
-divider within 3 cycles. A cluster reset must hold both sides of the crossing
-FIFO in reset while the write pointer returns to zero, which takes two clk_clus
-edges and two clk_fab edges, so 4 cycles of each clock leave a margin of two.
-An APB reset of 4 clk_apb cycles clears the synchronizer and the registers'
-synchronous reset.
+divider within 3 cycles. It spans three clk_apb edges, so the APB side sees it.
+It needs no clk_clus edge: ``u_link_clus_sync`` holds it until clk_clus runs,
+and the read side of each crossing FIFO stays in reset until the write side
+has cleared its pointer. The read side waits for ``link_async_n`` to rise
+after the reset and then for the retimed ``link_clus_n`` to be low and high
+again. ``link_clus_n`` follows ``link_async_n`` two clk_clus edges later, so it
+stays low for at least two clk_clus cycles after ``link_async_n`` rises, and
+it rises one edge after the write pointer has cleared. Both synchronizer paths
+are bounded to half a clk_fab period, so the read side sees the two changes in
+that order. A cluster reset must hold the write side in reset while its
+pointer returns to zero, which takes the two edges of ``u_link_clus_retime``,
+so 4 clk_clus cycles leave a margin of two. An APB reset of 4 clk_apb cycles
+clears the synchronizer and the registers' synchronous reset.
 
 While ``atb_clk`` is stopped, a clk_fab register forces ``atb_valid`` and
 ``atb_afready`` low at the ports. It clears once the divider has stopped and
@@ -385,7 +395,7 @@ The APB registers live on clk_apb, and the clk_fab side holds a copy of the
 whole image. The image crosses by a request and acknowledge toggle through
 ``stm_sync``, with the image held stable while the request is in flight. After
 a fabric reset the clk_fab copy is cleared and ``cfg_loaded`` is 0 until the
-clk_fab side has asked for and received the image. Until then no partition
+clk_fab side has received the image. Until then no partition
 takes a write out of its crossing FIFO, so writes accepted in the first cycles
 after a reset wait and then hold the AXI port, and none is discarded for a
 master that the registers show as enabled. After an APB reset the APB side

@@ -131,15 +131,23 @@ endef
 
 # Each case begins with a line naming the RTL file, the bench run and the check that must report the fault.
 # The bench is compiled without optimization, because one run is short and an optimized build takes minutes.
+# The cases build side by side, since each build spends most of its time on one large file.
+RESET_BAD_NAMES = $(basename $(notdir $(RESET_BAD_CASES)))
+
 .PHONY: sim-reset-bad
 sim-reset-bad: $(SIM_CELLS)
 	@test -n "$(RESET_BAD_CASES)" || { echo "sim-reset-bad: no tests/cases/bench_reset_*.sed" >&2; exit 1; }
-	@for edit in $(RESET_BAD_CASES); do \
-	  case=$$(basename $$edit .sed); work=$(RESET_BAD_DIR)/$$case; \
+	@echo "sim-reset-bad: $(words $(RESET_BAD_NAMES)) cases side by side: $(RESET_BAD_NAMES)"
+	@$(MAKE) --no-print-directory -j$(words $(RESET_BAD_NAMES)) $(addprefix reset-bad-,$(RESET_BAD_NAMES))
+	@echo "sim-reset-bad: every case failed in its check, as expected"
+
+reset-bad-%: $(SIM_CELLS)
+	@edit=tests/cases/$*.sed; case=$*; work=$(RESET_BAD_DIR)/$$case; \
+	  test -f $$edit || { echo "sim-reset-bad: $$edit is missing" >&2; exit 1; }; \
 	  read -r mark file run check <$$edit; \
 	  if [ "$$mark" != "#" ] || [ -z "$$check" ] || [ ! -f "$$file" ]; then \
 	    echo "sim-reset-bad: $$edit does not begin with '# FILE RUN CHECK'" >&2; exit 1; fi; \
-	  echo "sim-reset-bad: $$file edited by $$edit, +test=$$run expected to fail in $$check"; \
+	  echo "sim-reset-bad: $$case: $$file edited by $$edit, +test=$$run expected to fail in $$check"; \
 	  rm -rf $$work; mkdir -p $$work/rtl; \
 	  sed -f $$edit $$file >$$work/rtl/$$(basename $$file) || exit 1; \
 	  if cmp -s $$file $$work/rtl/$$(basename $$file); then echo "sim-reset-bad: $$edit changed nothing" >&2; exit 1; fi; \
@@ -151,12 +159,11 @@ sim-reset-bad: $(SIM_CELLS)
 	    || { tail -20 $$work/build.log; echo "sim-reset-bad: $$case: the bench did not build" >&2; exit 1; }; \
 	  timeout $(SIM_TIMEOUT) $$work/obj/bench +test=$$run +period_ns=$(RESET_BAD_PERIOD) >$$work/run.log 2>&1; \
 	  status=$$?; echo "sim-reset-bad: $$case: bench exit status $$status, $$(grep -c '^ERROR' $$work/run.log) errors"; \
-	  grep -m 3 '^ERROR' $$work/run.log; \
+	  grep -m 3 '^ERROR' $$work/run.log | sed "s/^/sim-reset-bad: $$case: /"; \
 	  if tail -n 12 $$work/run.log | grep -q '^BENCH PASS'; then echo "sim-reset-bad: $$case passed the bench" >&2; exit 1; fi; \
 	  grep -q "^ERROR at [0-9.]* ns, $$check:" $$work/run.log || \
 	    { echo "sim-reset-bad: $$case failed without an error from $$check" >&2; exit 1; }; \
-	  echo "sim-reset-bad: $$case failed in $$check, as expected"; \
-	done
+	  echo "sim-reset-bad: $$case failed in $$check, as expected"
 
 # Release of fab_rst_n in scan capture mode, a known miss
 # The ATB master's assertion that its enable never changes on a clk_atb edge holds only while clk_atb is

@@ -21,6 +21,10 @@ module kunzum_stm_tb;
   // the scan_clk edge that updates them, and atb_clk with it
   localparam longint SCAN_LAG_PS = 1;
 
+  // An AXI output may change this close to the edge that launched it, for the delta cycles of the clock
+  // path in RTL and in zero-delay gate-level simulation
+  localparam longint EDGE_SLACK_PS = 3;
+
   // Auto traffic kinds
   localparam int AUTO_OFF = 0;
   localparam int AUTO_WORKLOAD = 1;
@@ -93,6 +97,9 @@ module kunzum_stm_tb;
   int w_idle [4] = '{default: 0};
   int clus_edges [4] = '{default: 0};
   longint clus_assert_ps [4] = '{default: 0};
+  longint clus_rise_ps [4] = '{default: -1000000};
+  longint scan_rise_ps = -1000000;
+  logic [1:0] readies [4];
   bit axi_judged [4] = '{default: 1'b0};
   longint last_w_ps = 0;
 
@@ -304,6 +311,7 @@ module kunzum_stm_tb;
       if (scan_clock_on) begin
         if (scan_mode && fab_rst_n && now_ps() > model.fab_release_ps + 3 * fab_period_ps && atb_clk !== 1'b0)
           fail("scan_capture", "atb_clk high before scan_clk rose");
+        scan_rise_ps = now_ps();
         scan_clk = 1'b1;
         wait_until(model.fab_fall_ps(model.fab_index(now_ps())) + SCAN_LAG_PS);
         if (scan_mode && fab_rst_n && now_ps() > model.fab_release_ps + 3 * fab_period_ps && atb_clk !== 1'b1)
@@ -353,6 +361,7 @@ module kunzum_stm_tb;
           clk_clus[k] = 1'b0;
           fab_grid_end();
         end else begin
+          clus_rise_ps[k] = now_ps();
           clk_clus[k] = 1'b1;
           clk_clus_port[k] = 1'b1;
           step = 0.001 * (clus_period_ps[k] / 2);
@@ -376,13 +385,15 @@ module kunzum_stm_tb;
       w_hs = wvalid && wready === 1'b1;
       b_hs = bvalid === 1'b1 && bready;
       clus_edges[k]++;
+      model.clus_edge(k, t);
 
       // Check the outputs and feed the model
       if (axi_judged[k]) begin
-        // The fabric reset reaches the port through the top's reset register stage. A cluster reset
-        // that falls on this very edge is not yet seen by the port, so that edge is not judged.
+        // The fabric reset reaches the port through the top's reset register stage, and the port
+        // takes it on its second clk_clus edge after that. A cluster reset that falls on this very
+        // edge is not yet seen by the port, so that edge is not judged.
         in_reset = !clus_rst_n[k] && t > clus_assert_ps[k];
-        if ((in_reset || (!fab_rst_n && t > model.fab_assert_ps + 3 * fab_period_ps)) &&
+        if ((in_reset || (!fab_rst_n && model.port_epoch[k] == model.fab_epoch && t > model.port_taken_ps[k])) &&
             (awready !== 1'b0 || wready !== 1'b0)) begin
           ready_in_reset++;
           if (ready_in_reset == 1)
@@ -474,6 +485,23 @@ module kunzum_stm_tb;
           default: bready <= #DRIVE 1'b0;
         endcase
       end
+    end
+
+    assign readies[k] = {awready, wready};
+
+    // AXI4 samples every signal at the rising edge of clk_clus, so an output may change only at a
+    // clk_clus edge of its port (scan_clk in scan mode) or as clus_rst_nK asserts
+    always @(awready, wready, bvalid, bid, bresp) begin : edge_check
+      longint t;
+      bit at_edge;
+      t = now_ps();
+      at_edge = t - clus_rise_ps[k] <= EDGE_SLACK_PS
+                || (scan_mode === 1'b1 && t - scan_rise_ps <= EDGE_SLACK_PS)
+                || (clus_rst_n[k] === 1'b0 && t - clus_assert_ps[k] <= EDGE_SLACK_PS);
+      if (axi_judged[k] && !at_edge)
+        fail("axi_edge", $sformatf("port %0d: awready %b, wready %b, bvalid %b, bid 0x%02h, bresp %0d changed %0d ps after the last clk_clus%0d edge%s",
+                                   k, awready, wready, bvalid, bid, bresp, t - clus_rise_ps[k], k,
+                                   fab_rst_n ? "" : $sformatf(", %0d ps into fab_rst_n", t - model.fab_assert_ps)));
     end
   end
 
@@ -999,9 +1027,9 @@ module kunzum_stm_tb;
 
   // Drive clus_rst_nK
   task automatic set_clus_reset(int k, bit asserted);
+    if (asserted) clus_assert_ps[k] = now_ps();
     clus_rst_n[k] = !asserted;
     if (asserted) begin
-      clus_assert_ps[k] = now_ps();
       model.clus_reset(k, now_ps());
     end else begin
       model.clus_release(k);
@@ -1175,7 +1203,10 @@ module kunzum_stm_tb;
     #0.2;
     fab_rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    for (int k = 0; k < 4; k++) clus_rst_n[k] = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      clus_assert_ps[k] = now_ps();
+      clus_rst_n[k] = 1'b0;
+    end
     model.fab_reset(1, now_ps());
     model.apb_reset(1, now_ps());
     #30.0;
@@ -2571,6 +2602,135 @@ module kunzum_stm_tb;
     end
   endtask
 
+  // fab_rst_n of minimum length between two rising edges of a slow clk_clus (DVFS), with every port idle.
+  // The port's writes before it are traced once, none of them comes out again after the ASYNC, and the
+  // writes after it are traced once each. The reset is placed early in the gap in some rounds, so that
+  // the clk_fab side has loaded the image before the next clk_clus edge clears the write side.
+  task automatic test_reset_slow_cluster();
+    int ports [6] = '{0, 0, 0, 1, 2, 3};
+    longint periods [6] = '{50000, 50000, 15200, 25000, 15200, 40000};
+    int placements [6] = '{2, 50, 50, 5, 20, 95};
+    stm_request r;
+    logic [39:0] a;
+    int k;
+    int first;
+    int delivered;
+    int edges;
+    int writes;
+    longint slack;
+    stop_and_drain(24);
+    configure(1, '1);
+    for (int round = 0; round < 6; round++) begin
+      k = ports[round];
+      clus_period_ps[k] = periods[round];
+      repeat (2) @(posedge clk_clus[k]);
+      progress($sformatf("reset_slow_cluster: clk_clus%0d at %0d ps, writes before fab_rst_n", k, clus_period_ps[k]));
+
+      // Trace writes of the port
+      first = model.entries.size();
+      if (round == 0) begin
+        r = make_burst(8'h03, 40'h00_0012_3400, 2, 1, 0);
+        r.data[0][31:0] = 32'h1122_3344;
+        push(k, r);
+      end else begin
+        for (int i = 0; i < round + 1; i++)
+          push(k, make_write(i, channel_of(k, i, round % 3), i % 3, 2 + i % 2, i / 2 % 2));
+        a = address(channel_of(k, 9, round % 3), PLAIN, 0);
+        push(k, make_burst(9, a, 3, 0, 3));
+      end
+      wait_quiet(24);
+      model.decode(1);
+      check_delivered(first, "reset_slow_cluster");
+      delivered = model.delivered;
+
+      // Assert fab_rst_n between two clk_clus edges
+      @(posedge clk_clus[k]);
+      slack = clus_period_ps[k] - fab_min_ps();
+      delay_ps(20 + (slack - 40) * placements[round] / 100);
+      edges = clus_edges[k];
+      progress($sformatf("reset_slow_cluster: fab_rst_n %0d ps after a clk_clus%0d edge", now_ps() - clus_rise_ps[k], k));
+      fab_reset_pulse(fab_min_ps());
+      if (clus_edges[k] != edges)
+        fail("reset_slow_cluster", $sformatf("clk_clus%0d rose while fab_rst_n was asserted", k));
+
+      // Write again at once after the release in odd rounds, after the ASYNC in even ones
+      first = model.entries.size();
+      writes = 3;
+      if (round % 2 == 0) begin
+        wait_async();
+        repeat (3) @(posedge clk_clus[k]);
+      end
+      for (int i = 0; i < writes; i++)
+        push(k, make_write(4 + i, channel_of(k, 4 + i, (round + i) % 3), STAMPED, 2 + i % 2, 0));
+      wait_async();
+      wait_quiet(24);
+      model.decode(1);
+      check_delivered(first, "reset_slow_cluster");
+      if (model.delivered - delivered != writes)
+        fail("reset_slow_cluster", $sformatf("%0d writes decoded after fab_rst_n on clk_clus%0d at %0d ps, %0d were made after it",
+                                             model.delivered - delivered, k, clus_period_ps[k], writes));
+      clus_period_ps[k] = 1000;
+    end
+  endtask
+
+  // fab_rst_n of minimum length in mid-burst while awready and wready are high, at several clk_clus
+  // periods and at phases across a clk_clus cycle. Each burst ends with exactly one OKAY response, and the
+  // bursts after the reset are traced. The AXI outputs are judged by the port blocks' edge check.
+  task automatic test_reset_readies();
+    longint periods [5] = '{1000, 1000, 1250, 2900, 20000};
+    logic [39:0] a;
+    longint t;
+    longint offset;
+    int k;
+    int id;
+    int first;
+    int later;
+    int responses;
+    stop_and_drain(24);
+    configure(1, '1);
+    for (int round = 0; round < 5; round++) begin
+      k = round % 4;
+      clus_period_ps[k] = periods[round];
+      repeat (2) @(posedge clk_clus[k]);
+      progress($sformatf("reset_readies: clk_clus%0d at %0d ps, fab_rst_n across a 4-beat burst", k, clus_period_ps[k]));
+      for (int phase = 0; phase < 10; phase++) begin
+        first = model.entries.size();
+        responses = model.responses[k];
+        a = address(channel_of(k, phase, round % 3), PLAIN, 0);
+        a[4:0] = 5'd0;
+        push(k, make_burst(8'h30 + 8'(phase), a, 2, 1, 3));
+        wait_beat(k, t);
+
+        // Step from 1 ps after the first beat's edge to 1 ps before the next one
+        offset = 1 + (clus_period_ps[k] - 2) * phase / 9;
+        wait_until(t + offset);
+        progress($sformatf("reset_readies: fab_rst_n %0d ps after the clk_clus%0d edge of the first beat", offset, k));
+        if (readies[k] !== 2'b11)
+          fail("reset_readies", $sformatf("port %0d: awready and wready %b before fab_rst_n, both high are due in mid-burst",
+                                          k, readies[k]));
+        fab_reset_pulse(fab_min_ps());
+        wait_axi_idle();
+        if (model.responses[k] - responses != 1)
+          fail("reset_readies", $sformatf("port %0d: %0d responses to a burst across fab_rst_n", k, model.responses[k] - responses));
+        wait_async();
+
+        // Check that later bursts are traced, from another master, so that a fault in the burst
+        // across the reset is not reported again for them
+        later = model.entries.size();
+        id = (phase + 10) % 16;
+        push(k, make_burst(8'h40 + 8'(id), address(channel_of(k, id, 0), MARKED, 1), 2, 0, 3));
+        push(k, make_write(8'h50 + 8'(id), channel_of(k, id, 1), STAMPED, 3, 0));
+        wait_quiet(24);
+        model.decode(1);
+        if (model.responses[k] - responses != 3)
+          fail("reset_readies", $sformatf("port %0d: %0d responses to three bursts", k, model.responses[k] - responses));
+        check_delivered(later, "reset_readies");
+        check_resumed(first, "reset_readies", {48'd0, 16'hFFFF} << (16 * k));
+      end
+      clus_period_ps[k] = 1000;
+    end
+  endtask
+
   // Scan capture steps
 
   // Step 400 ps past a clk_fab edge
@@ -2779,6 +2939,8 @@ module kunzum_stm_tb;
         test_reset_atb_sweep();
         test_reset_flush_sweep();
       end
+      "reset_slow_cluster": test_reset_slow_cluster();
+      "reset_readies": test_reset_readies();
       "random": test_random();
       "scan_capture": test_scan_capture();
       default: fail("bench", $sformatf("unknown test %s", test));

@@ -257,6 +257,9 @@ package stm_ref_pkg;
     bit fab_low;
     longint fab_assert_ps;
     longint fab_release_ps;
+    longint port_taken_ps [PORTS];
+    int port_edges [PORTS];
+    int port_epoch [PORTS];
     bit apb_low;
     longint apb_assert_ps;
     longint apb_release_ps;
@@ -353,6 +356,11 @@ package stm_ref_pkg;
       fab_low = 0;
       fab_assert_ps = -1;
       fab_release_ps = -1;
+      for (int k = 0; k < PORTS; k++) begin
+        port_taken_ps[k] = -1;
+        port_edges[k] = 0;
+        port_epoch[k] = 0;
+      end
       apb_low = 0;
       apb_assert_ps = -1;
       apb_release_ps = -1;
@@ -608,6 +616,19 @@ package stm_ref_pkg;
       end
     endfunction
 
+    // A port takes a fabric reset on its second clk_clus edge after the reset reaches it, one clk_fab
+    // edge after fab_rst_n falls, also where that edge comes after the reset has ended
+    function void clus_edge(int k, longint t);
+      if (fab_epoch == 0 || port_epoch[k] == fab_epoch) return;
+      if (t <= fab_edge_ps(fab_index(fab_assert_ps) + 1)) return;
+      port_edges[k]++;
+      if (port_edges[k] == 2) begin
+        port_taken_ps[k] = t;
+        port_epoch[k] = fab_epoch;
+        port_edges[k] = 0;
+      end
+    endfunction
+
     function void fab_reset(bit low, longint t);
       if (low) begin
         fab_low = 1;
@@ -705,6 +726,11 @@ package stm_ref_pkg;
       // A fabric reset discards every beat taken after it asserts, in its first cycles too.
       if (fab_low || clus_low[k]) e.droppable = 1;
       if (fab_low && t > fab_assert_ps) e.gone = 1;
+      // The port discards every beat that it took up to the edge at which it took the fabric reset
+      if (fab_epoch > 0 && t > fab_assert_ps && (port_epoch[k] != fab_epoch || t <= port_taken_ps[k])) begin
+        e.droppable = 1;
+        e.gone = 1;
+      end
       if (verbose) progress($sformatf("expect master %0d: %s, exit edge %0d", e.master, e.text(), e.exit_lo));
       pend[e.master].push_back(e);
       entries.push_back(e);
@@ -741,8 +767,9 @@ package stm_ref_pkg;
       end
     endfunction
 
-    // A cluster reset forgets the port's bursts and may lose the beats in its FIFO. A beat that
-    // cannot have left the FIFO yet, because its earliest exit edge comes after the reset, is lost.
+    // A cluster reset forgets the port's bursts and may lose the beats in its FIFO. The clk_fab side
+    // takes the reset up to four of its edges later, so a beat whose earliest exit edge comes after
+    // those is lost.
     function void clus_reset(int k, longint t);
       aw_q[k].delete();
       wq_data[k].delete();
@@ -755,7 +782,7 @@ package stm_ref_pkg;
       foreach (entries[i]) begin
         if (entries[i].port == k && entries[i].state == PENDING && entries[i].t_w >= t - 40 * fab_ps()) begin
           entries[i].droppable = 1;
-          if (fab_edge_ps(entries[i].exit_lo) > t + 1) entries[i].gone = 1;
+          if (fab_edge_ps(entries[i].exit_lo) > t + 4 * fab_ps() + 1) entries[i].gone = 1;
         end
       end
     endfunction
@@ -1197,6 +1224,23 @@ package stm_ref_pkg;
       return value >= ts_of(fab_index(e.t_w) + 1) && value <= ts_of(fab_index(launch));
     endfunction
 
+    // Report a write made before the last ASYNC that the stream carries after it. The search runs
+    // only for a write that matched nothing, so it costs nothing in a passing run.
+    function bit traced_again(int m, int channel, int ptype, bit wide, logic [63:0] data,
+                              longint unsigned value, longint launch, string got, longint at);
+      string before_reset;
+      foreach (entries[i]) begin
+        if (entries[i].master != m || entries[i].epoch >= asyncs) continue;
+        if (!same_write(entries[i], channel, ptype, wide, data, value, launch)) continue;
+        if (entries[i].state == DELIVERED) before_reset = "traced once already";
+        else before_reset = "not traced before it";
+        fail("reset", $sformatf("master %0d: %s at nibble %0d, written at %0.3f ns before a fabric reset (%s), came out after the ASYNC",
+                                m, got, at, real'(entries[i].t_w) / 1000.0, before_reset));
+        return 1;
+      end
+      return 0;
+    endfunction
+
     // Match one decoded write against its master's expected writes
     function void on_write(int m, int channel, int ptype, bit wide, logic [63:0] data, bit has_ts,
                            longint unsigned value, longint at);
@@ -1274,12 +1318,20 @@ package stm_ref_pkg;
           continue;
         end
         // Stop matching this master until the next ASYNC, so that one fault is reported once
+        if (traced_again(m, channel, ptype, wide, data, value, launch, got, at)) begin
+          broken[m] = 1;
+          return;
+        end
         fail("stream", $sformatf("master %0d: decoded %s at nibble %0d, expected %s written at %0.3f ns", m, got, at,
                                  head.text(), real'(head.t_w) / 1000.0));
         broken[m] = 1;
         return;
       end
       if (e == null) begin
+        if (traced_again(m, channel, ptype, wide, data, value, launch, got, at)) begin
+          broken[m] = 1;
+          return;
+        end
         fail("stream", $sformatf("master %0d: decoded %s at nibble %0d with no write outstanding", m, got, at));
         broken[m] = 1;
         return;

@@ -1,3 +1,3 @@
-# rtl/stm_cdc_fifo.sv reset_min reset
-# Let the read side pop through a cluster reset, so that beats that the reset should discard are traced
-s/assign rd_pop = rd_load && rd_link_n;/assign rd_pop = rd_load;/
+# rtl/stm_port.sv reset_min stream
+# Keep the read side of the crossing FIFO running through a cluster reset, so that it reads entries that the reset discarded
+s/if (!fab_rst_q || !link_async_fab_n) begin/if (!fab_rst_q) begin/
