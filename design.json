@@ -116,8 +116,6 @@
       "+test=reset_alone",
       "+test=reset_min",
       "+test=reset_align",
-      "+test=reset_slow_cluster",
-      "+test=reset_readies",
       "+test=random",
       "+test=random +seed=2"
     ]

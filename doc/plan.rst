@@ -647,9 +647,23 @@ levels from three random starts and from all ones.
      - ``reset_atb_sweep``, ``reset_flush_sweep``
      - a fabric reset in each clk_fab cycle of a beat's way to the ATB port
        and of a flush
+   * - ``reset_align``
+     - ``reset_slow_cluster``
+     - a fabric reset of minimum length between two edges of a cluster clock
+       of 15.2 to 50 ns, after traced writes, on each port
+   * - ``reset_align``
+     - ``reset_readies``
+     - fabric resets at ten phases of a four-beat burst with both readies
+       high, at five cluster clock rates
 
-The RTL runs start from zeros. ``make sim-reset-bad`` runs the bench on two
-RTL copies with a reset fault each, which must fail.
+Every run checks that each port's AXI outputs change only at a clk_clus edge
+of that port, or at scan_clk edges in scan mode, or as its cluster reset
+asserts. The RTL runs start from zeros. ``make sim-reset-bad`` runs the bench on four
+RTL copies with a reset fault each, which must fail: the read side of the
+crossing FIFO running through a cluster reset, the partition's flush
+acknowledge kept through a fabric reset, the read side released before the
+write pointer has been cleared (``reset_slow_cluster``), and the readies gated
+by the link reset as it asserts (``reset_readies``).
 
 Scan capture mode (``scan_mode`` at 1, ``scan_en`` at 0) is tested by a run
 of its own, ``scan_capture``, which the sign-off configuration of each level

@@ -2938,6 +2938,8 @@ module kunzum_stm_tb;
         test_reset_align();
         test_reset_atb_sweep();
         test_reset_flush_sweep();
+        test_reset_slow_cluster();
+        test_reset_readies();
       end
       "reset_slow_cluster": test_reset_slow_cluster();
       "reset_readies": test_reset_readies();
