@@ -156,15 +156,19 @@ foreach port {0 1 2 3} {
   set_false_path -hold -from [get_ports clus_rst_n$port]
 }
 
-# Cluster clock crossings at the partitions
-# Two clk_fab signals enter a partition's clk_clus side, each into its synchronizers: the fabric
-# reset, and scan_in, whose chains start on clk_clus flops. At the top these paths end on the
-# partition pin, whose arc belongs to clk_clus, so each gets the one-period bound of an
-# asynchronous crossing. Any other path from clk_fab to clk_clus stays timed as it is.
+# Fabric reset into the partitions' clk_clus side
+# Each partition's reset register drives its fab_rst_n pin alone, and the partition takes that pin
+# into clk_clus through its reset synchronizer. At the top the path ends on the pin's clk_clus arc,
+# so it gets the one-period bound of an asynchronous crossing. Scan hops into the partitions'
+# clk_clus chains pass the lockup latches above, and any other path from clk_fab to clk_clus
+# stays timed as it is.
 foreach port {0 1 2 3} {
-  set entry [get_pins "u_port$port/fab_rst_n u_port$port/scan_in*"]
-  set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk_fab] -through $entry -to [get_clocks clk_clus$port]
-  set_false_path -hold -from [get_clocks clk_fab] -through $entry -to [get_clocks clk_clus$port]
+  set reset_register [lmap cell [get_cells port_reset_n*] {
+    if {![string match "port_reset_n?$port?*" [get_full_name $cell]]} continue
+    set cell
+  }]
+  set_max_delay 937.5 -ignore_clock_latency -from $reset_register -to [get_clocks clk_clus$port]
+  set_false_path -hold -from $reset_register -to [get_clocks clk_clus$port]
 }
 
 # Configuration image crossing
