@@ -169,6 +169,12 @@ foreach port {0 1 2 3} {
   }]
   set_max_delay 937.5 -ignore_clock_latency -from $reset_register -to [get_clocks clk_clus$port]
   set_false_path -hold -from $reset_register -to [get_clocks clk_clus$port]
+
+  # Until the chains are stitched, the partition's scan_in pins hang on the top's scan_in ports
+  if {![llength $lockups]} {
+    set_max_delay 937.5 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_clus$port]
+    set_false_path -hold -from [get_ports scan_in*] -to [get_clocks clk_clus$port]
+  }
 }
 
 # Configuration image crossing
