@@ -306,6 +306,15 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 2 at the ECO's last router pass
      - 3,863 (flow)
+   * - `kunzum_stm-19 <kunzum_stm-19.rst>`_
+     - GDS on the partition of stm_port-17, built on its views from before
+       the partition's ECO; sign-off not run whole at the record
+     - 0.045 (final, slow)
+     - 0.000
+     - 0.010 (shift 0.010), final
+     - 0
+     - 90 at the ECO's last router pass
+     - not measured
    * - `release-1.0 <release-1.0.rst>`_
      - GDS of both levels from a fresh clone of commit bcc70a2; partition
        SIGNOFF PASS, top SIGNOFF OPEN (sdc on a tool row), as runs
