@@ -67,6 +67,15 @@ The views were written from the final database (``make port-views``) and
 copied to ``views/stm_port``. Their fast clock-to-output arcs moved by -53.8
 to -6.8 ps to the earliest path (-38.4 to -7.5 ps in run stm_port-14).
 
+The project's checks on the final database passed:
+
+.. code-block:: text
+
+   ok    utilization 57.1% (cells, taps and macros over 6112 um2 of core), 0.9 points below the target of 58%, limit 2 points either way
+   ok    SLVT share 17.6% of 20125 cells, limit 32%
+   ok    hold buffers 1.35% of standard-cell area, limit under 8%
+   scan_sim: PASS, 2 chains
+
 What was not run
 ----------------
 
