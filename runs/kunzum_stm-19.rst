@@ -66,7 +66,34 @@ What was not run
 
 The sign-off of this run needs the partition's own whole run to have passed
 first (the ``levels`` check), and that run had not finished when this record
-was written. A partial sign-off (timing, clocks, electrical, constraints,
-placement, routing, power and drop) had started. Flat timing, the clock tree
-through both levels, the top's measurements, its scan shift simulation and
-the hand-off views were not run on this layout.
+was written. A partial sign-off ran instead (``signoff run
+signoff/kunzum_stm.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,macros,grid,routing,power,ir,goals,structure,crossings``):
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  sdc          24 of 26 items passed
+   PASS  power        8 of 8 items passed
+   PASS  ir           2 of 2 items passed
+   ERROR goals        4 of 7 items passed
+   figures: die_area_um2=42687 power_mw=139.27 setup_slack_ns=0.044551 hold_slack_ns=0.010025 die_aspect=0.66838
+
+The ``sdc`` check is open on its ``tool:`` row, as in run kunzum_stm-16. The
+goals check could not judge the three goals that take the bench's figures,
+which this partial run did not measure; the four others passed. The
+routing check found no violation behind the ECO router's 90. The partition
+of run stm_port-17 is 0.864 um wider than that of run stm_port-14 (115.344 x
+56.160 um), so the top's outline grew to 168.912 x 252.720 um (42,687 um2,
+0.668), inside both goals. The static drop read 1.92% against 0.95% in run
+kunzum_stm-16, inside the top's 2.5% share, and its cause was not looked
+into. Clock-pin slew was 53.6 ps at the typical corner.
+
+Not run on this layout: the whole sign-off, DRC, LVS, the equivalence and
+RTL checks, flat timing, the clock tree through both levels, the top's
+measurements, its scan shift simulation and the hand-off views.
