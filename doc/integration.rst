@@ -23,6 +23,15 @@ check passes but the port-budget check of the constraints, which stays open
 on a ``tool:`` row (Port budgets, Open items). Each table of measured figures
 names its run.
 
+These figures and hand-off views are those of release 1.0, on the RTL before
+commit bc24f09. That commit changed how the partition takes the fabric
+reset (Resets, below), and the layout of both levels was built again on it
+in runs stm_port-17 and kunzum_stm-19. The new partition is 0.864 um wider
+(115.344 um), so the top's outline is 168.912 x 252.720 um in run
+kunzum_stm-19. Neither new run has been signed off whole, and the hand-off
+views have not been rebuilt from them, so the tables below are not yet
+those of the current design.
+
 Outline and pins
 ----------------
 
