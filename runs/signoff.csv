@@ -20,16 +20,16 @@ kunzum_stm,wire_length_um,352525
 stm_port,bench_atb_latency_cycles,15
 stm_port,bench_atb_writes_per_kcycle,1476
 stm_port,bench_trigger_latency_cycles,4
-stm_port,cell_area_um2,3444.98
-stm_port,core_area_um2,6065.28
-stm_port,die_area_um2,6429.2
-stm_port,excepted_endpoints,4207
-stm_port,exceptions,21
-stm_port,hold_slack_ns,0.00973
-stm_port,max_delays_ns,0.9375
+stm_port,cell_area_um2,3468.04
+stm_port,core_area_um2,6111.94
+stm_port,die_area_um2,6477.72
+stm_port,excepted_endpoints,4211
+stm_port,exceptions,23
+stm_port,hold_slack_ns,0.01141
+stm_port,max_delays_ns,1.40625
 stm_port,period_ns,0.9375
-stm_port,power_mw,7.21917
-stm_port,setup_slack_ns,0.003823
-stm_port,synth_cells,18705
-stm_port,timed_endpoints,17720
-stm_port,wire_length_um,147925
+stm_port,power_mw,7.40426
+stm_port,setup_slack_ns,0.002082
+stm_port,synth_cells,18872
+stm_port,timed_endpoints,17747
+stm_port,wire_length_um,149006
