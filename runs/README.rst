@@ -154,13 +154,13 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 3,445 (57.2%)
    * - `stm_port-17 <stm_port-17.rst>`_
      - GDS on the RTL of commit bc24f09 (fabric reset on clk_clus edges),
-       from synthesis; sign-off not finished at the record
-     - 0.002 (ECO, slow)
+       from synthesis, SIGNOFF PASS
+     - 0.002
      - 0.000
-     - 0.011 (shift 0.011), ECO
+     - 0.011 (shift 0.011)
      - 0
      - 0
-     - not measured
+     - 3,468 (57.1%)
    * - `kunzum_stm-1 <kunzum_stm-1.rst>`_
      - detailed placement (pin access failed)
      - -0.003

@@ -76,8 +76,59 @@ The project's checks on the final database passed:
    ok    hold buffers 1.35% of standard-cell area, limit under 8%
    scan_sim: PASS, 2 chains
 
-What was not run
-----------------
+Sign-off
+--------
 
-The sign-off of this run had started and had not finished when this record
-was written, so no figure of it stands here.
+The whole sign-off (``signoff run signoff/stm_port.toml --record -j 7``, at
+commit 89a5f0a) gave SIGNOFF PASS on the final database, and its figures
+stand in ``runs/signoff.csv``. It ran beside the top's run kunzum_stm-20.
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS stm_port: 27 passed; not applicable: frozen, macros, antenna, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - stm_port-14
+     - stm_port-17
+   * - Setup WNS, func slow
+     - +3.8 ps
+     - +2.1 ps
+   * - Hold WNS, fast
+     - +9.7 ps
+     - +11.4 ps
+   * - Worst slew
+     - 0.253 ns
+     - 0.255 ns
+   * - Static drop, worst net
+     - 0.21%
+     - 0.18% (VSS, 1.26 mV)
+   * - Power, workload
+     - 7.219 mW
+     - 7.404 mW
+   * - Coverage, lines and branches
+     - 100%, 198 of 199
+     - 100%, 206 of 207
+   * - Mutants caught
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The coverage and mutant figures of the previous RTL come from the function
+checks of run stm_port-16, a sign-off of the database of run stm_port-14. The
+branch left uncovered is the ``else`` of the encoder's peel branch
+(``rtl/stm_packer_encoder.sv``, line 350), which cannot be reached: the head
+stage reaches that branch only while it holds a packet that does not fit an
+empty word, which is the peel condition itself. The surviving mutants are 6,
+16, 22 and 107, listed in the README.
+
+The DRC deck ran on 36 of the partition's 72 windows and left 15,736
+markers in 13 rules that stock blocks also break unjudged.
