@@ -153,6 +153,20 @@ $(TOP_WORK)/reports/final.txt: $(TOP_RESULTS)/6_final.gds $(addprefix $(TOP_FLOW
 	cat $(TOP_WORK)/reports/final.slow.txt $(TOP_WORK)/reports/final.fast.txt > $@
 top-final: $(TOP_WORK)/reports/final.txt
 
+# Floorplan and scan targets on the final top, read from the last build
+.PHONY: top-check top-check-bad
+TOP_CHECK_ODB ?= $(TOP_RESULTS)/6_final.odb
+top-check:
+	$(PYTHON_EXE) scripts/check_floorplan.py --level kunzum_stm --odb $(TOP_CHECK_ODB) --config $(TOP_CONFIG)
+
+# The same check must refuse top settings that break the targets
+top-check-bad:
+	@echo "kunzum_stm: check_floorplan.py with tests/cases/check_floorplan_top_bad.mk, expected to fail"
+	@if $(PYTHON_EXE) scripts/check_floorplan.py --level kunzum_stm --odb $(TOP_CHECK_ODB) \
+	  --config tests/cases/check_floorplan_top_bad.mk; then \
+	  echo "kunzum_stm: the bad settings passed the check" >&2; exit 1; \
+	else echo "kunzum_stm: the bad settings failed the check, as expected"; fi
+
 # Constraints and taps on the placed top
 top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/kunzum_stm.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_SCRATCH)/early -j $(TOP_CORES)
