@@ -315,6 +315,15 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 90 at the ECO's last router pass
      - not measured
+   * - `kunzum_stm-20 <kunzum_stm-20.rst>`_
+     - GDS on the final partition views of stm_port-17, SIGNOFF OPEN (sdc on
+       its tool row, every other check passed)
+     - 0.014
+     - 0.000
+     - 0.008 (shift 0.010)
+     - 0
+     - 0
+     - 3,817 (50.8%)
    * - `release-1.0 <release-1.0.rst>`_
      - GDS of both levels from a fresh clone of commit bcc70a2; partition
        SIGNOFF PASS, top SIGNOFF OPEN (sdc on a tool row), as runs

@@ -97,3 +97,6 @@ into. Clock-pin slew was 53.6 ps at the typical corner.
 Not run on this layout: the whole sign-off, DRC, LVS, the equivalence and
 RTL checks, flat timing, the clock tree through both levels, the top's
 measurements, its scan shift simulation and the hand-off views.
+
+Run kunzum_stm-20 built the top again on the final partition views, and its
+sign-off ran whole.
