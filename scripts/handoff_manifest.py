@@ -16,10 +16,18 @@ def last_run(level, table):
     lines = Path(table).read_text().splitlines()
     for index, line in enumerate(lines):
         found = re.match(r"\s*\* - `?(" + re.escape(level) + r"-\d+)\b", line)
-        if found and index + 1 < len(lines):
-            stage = lines[index + 1]
-            if re.search(r"sign-?off", stage, re.IGNORECASE) and "stopped" not in stage:
-                runs.append(found.group(1))
+        if not found:
+            continue
+
+        # Read the stage cell with its continuation lines
+        stage = ""
+        for following in lines[index + 1:]:
+            if stage and re.match(r"\s*(\* )?- ", following):
+                break
+            stage += " " + following.strip()
+        unfinished = re.search(r"stopped|sign-?off not", stage, re.IGNORECASE)
+        if re.search(r"sign-?off", stage, re.IGNORECASE) and not unfinished:
+            runs.append(found.group(1))
     if not runs:
         sys.exit(f"handoff_manifest: {table} lists no sign-off run of {level}")
     return runs[-1]
