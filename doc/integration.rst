@@ -10,54 +10,44 @@ reset on traffic in flight are given in the *Kunzum-STM interface* document
 them.
 
 The outline, the placements, the pins and the scan chains are those of the
-routed top of run kunzum_stm-16, on its 2:3 outline, which contains the
-partition database of run stm_port-14. Its floorplan and pins equal those of
-run kunzum_stm-15. The power, drop, timing and insertion of the top come from
-the sign-off report of run kunzum_stm-16, and the insertion through both
-levels and flat timing from ``make clock-tree`` and ``make flat-sta`` on the
-same run. The partition is signed off (SIGNOFF PASS, run stm_port-14), and
-its own figures come from that run. Release 1.0 was built by ``make
-signoff`` from a fresh clone and repeated both runs, and its hand-off views
-are the ones described here. The top's sign-off verdict is OPEN: every
-check passes but the port-budget check of the constraints, which stays open
-on a ``tool:`` row (Port budgets, Open items). Each table of measured figures
-names its run.
-
-These figures and hand-off views are those of release 1.0, on the RTL before
-commit bc24f09. That commit changed how the partition takes the fabric
-reset (Resets, below), and the layout of both levels was built again on it
-in runs stm_port-17 and kunzum_stm-19. The new partition is 0.864 um wider
-(115.344 um), so the top's outline is 168.912 x 252.720 um in run
-kunzum_stm-19. Neither new run has been signed off whole, and the hand-off
-views have not been rebuilt from them, so the tables below are not yet
-those of the current design.
+routed top of run kunzum_stm-20, on its 2:3 outline, which contains the
+partition database of run stm_port-17, both on the RTL of commit bc24f09.
+The power, drop, timing and insertion of the top come from the sign-off
+report of run kunzum_stm-20, and the insertion through both levels and flat
+timing from ``make clock-tree`` and ``make flat-sta`` on the same run. The
+partition is signed off (SIGNOFF PASS, run stm_port-17), and its own figures
+come from that run. The top's sign-off verdict is OPEN: every check passes
+but the port-budget check of the constraints, which stays open on a
+``tool:`` row (Port budgets, Open items). Each table of measured figures
+names its run. The hand-off views described here were written from the same
+two runs.
 
 Outline and pins
 ----------------
 
-.. list-table:: Macro outline (run kunzum_stm-16)
+.. list-table:: Macro outline (run kunzum_stm-20)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Width
-     - 167.616 um
+     - 168.912 um
    * - Height
      - 252.720 um
    * - Area
-     - 42,360 um2
+     - 42,687 um2
    * - Width over height
-     - 0.663 (the specification's goal is 0.62 to 0.71)
+     - 0.668 (the specification's goal is 0.62 to 0.71)
    * - Core
      - the die less one 0.27 um row at the north and south edges
 
-The four partitions, each 114.48 x 56.16 um (run stm_port-14), stand in a
+The four partitions, each 115.344 x 56.160 um (run stm_port-17), stand in a
 column along the west edge behind a strip of top rows 5.184 um wide, with
 ``u_port0`` at the north. A column of top logic lies east of them. The 16
 SRAMs stand against the east edge in a north and a south cluster of three
 rows each, and the ATB and trigger pins lie between the two clusters.
 
-.. list-table:: Placements, lower left to upper right (run kunzum_stm-16)
+.. list-table:: Placements, lower left to upper right (run kunzum_stm-20)
    :header-rows: 1
 
    * - Instances
@@ -66,27 +56,27 @@ rows each, and the ATB and trigger pins lie between the two clusters.
      - y (um)
    * - ``u_port0``
      - R0
-     - 5.184 to 119.664
+     - 5.184 to 120.528
      - 179.280 to 235.440
    * - ``u_port1``
      - R0
-     - 5.184 to 119.664
+     - 5.184 to 120.528
      - 123.120 to 179.280
    * - ``u_port2``
      - R0
-     - 5.184 to 119.664
+     - 5.184 to 120.528
      - 66.960 to 123.120
    * - ``u_port3``
      - R0
-     - 5.184 to 119.664
+     - 5.184 to 120.528
      - 10.800 to 66.960
    * - North SRAM cluster, banks 0 to 3 (8 macros)
      - R0 and MY
-     - 132.516 to 167.606
+     - 133.812 to 168.902
      - 151.392 to 252.384
    * - South SRAM cluster, banks 4 to 7 (8 macros)
      - R0 and MY
-     - 132.516 to 167.606
+     - 133.812 to 168.902
      - 0.288 to 101.280
 
 Place the macro in R0, as it was built. The pin edges, the north-to-south
@@ -104,7 +94,7 @@ Each signal pin is a 0.024 x 0.24 um shape at the die edge, on M4 at the west
 and east edges and on M5 at the north and south edges. Positions are pin
 centres measured from the lower left corner of the macro.
 
-.. list-table:: Signal pins (run kunzum_stm-16)
+.. list-table:: Signal pins (run kunzum_stm-20)
    :header-rows: 1
 
    * - Edge
@@ -140,12 +130,12 @@ centres measured from the lower left corner of the macro.
    * - North
      - M5
      - ``ts_value`` (40)
-     - x 102.396 to 117.372
+     - x 103.260 to 118.236
      - 0.384
    * - North
      - M5
      - ``fab_rst_n``, ``clk_fab``
-     - x 123.996 and 125.148
+     - x 124.860 and 126.012
      - 1.152
    * - East
      - M4
@@ -170,7 +160,7 @@ The supply pins are the M9 straps of the power grid. Each strap is 1.6 um
 wide and runs from y = 0.261 to 252.459 um, and the straps of each net repeat
 every 10.8 um.
 
-.. list-table:: Supply pins (run kunzum_stm-16)
+.. list-table:: Supply pins (run kunzum_stm-20)
    :header-rows: 1
 
    * - Net
@@ -179,14 +169,14 @@ every 10.8 um.
      - Centres (x, um)
    * - VDD
      - M9
-     - 15
-     - 13.826 to 165.026
+     - 16
+     - 4.322 to 166.322
    * - VSS
      - M9
-     - 15
-     - 10.626 to 161.826
+     - 16
+     - 1.122 to 163.122
 
-Your grid must contact each of the 30 straps along its length. The routed
+Your grid must contact each of the 32 straps along its length. The routed
 database also lists the ends of the M1, M2, M6 and M8 stripes at the west and
 east edges as supply pin shapes. The drop analysis feeds the grid at the M9
 straps alone, so do not use those edge shapes as the connection.
@@ -205,16 +195,17 @@ of these figures.
      - Run
    * - ``stm_port``
      - 0.5%
-     - 0.21% on VSS (1.46 mV), 0.17% on VDD (1.19 mV)
-     - stm_port-14
+     - 0.18% on VSS (1.26 mV), 0.16% on VDD (1.13 mV)
+     - stm_port-17
    * - ``kunzum_stm`` grid
      - 2.5%
-     - 0.95% on VSS (6.66 mV), 0.82% on VDD (5.76 mV at ``u_bank6``)
-     - kunzum_stm-16
+     - 1.97% on VSS (13.8 mV), 0.92% on VDD (6.44 mV), both at SRAM clock
+       buffers in the channel between the SRAM columns at the north edge
+     - kunzum_stm-20
    * - Both levels
      - 3%
-     - 1.16%
-     - kunzum_stm-16 and stm_port-14, ``make ir-measure``
+     - 2.15%
+     - kunzum_stm-20 and stm_port-17, ``make ir-measure``
 
 .. list-table:: Power on the workload (bench ``+test=workload``, functional mode, typical corner)
    :header-rows: 1
@@ -223,20 +214,20 @@ of these figures.
      - Power
      - Run
    * - Whole macro
-     - 168.2 mW
-     - kunzum_stm-16
+     - 168.9 mW
+     - kunzum_stm-20
    * - Clock network, registers and logic of the top
-     - 5.6, 4.6 and 3.2 mW
-     - kunzum_stm-16
+     - 5.6, 4.5 and 3.2 mW
+     - kunzum_stm-20
    * - Four partitions
-     - 28.9 mW (7.219 mW each, of which 0.06 mW leakage)
-     - stm_port-14
+     - 29.6 mW (7.404 mW each, of which 0.07 mW leakage)
+     - stm_port-17
    * - 16 SRAM macros
-     - 126.0 mW (154.9 mW for all macros, less the four partitions)
-     - kunzum_stm-16
+     - 126.0 mW (155.6 mW for all macros, less the four partitions)
+     - kunzum_stm-20
    * - Leakage of the whole macro
      - 2.2 mW
-     - kunzum_stm-16
+     - kunzum_stm-20
 
 The workload runs for 14,742 ns. Activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAM's power rests on its
@@ -312,43 +303,43 @@ AXI ports the registers are inside the partitions.
      - Run
    * - clk_fab
      - clk_fab registers of the top
-     - 426.4
-     - 326.5
-     - 275.0
-     - kunzum_stm-16, sign-off
+     - 429.5
+     - 330.0
+     - 278.9
+     - kunzum_stm-20, sign-off
    * - clk_atb, from ``clk_fab``
      - clk_atb registers
-     - 377.9
-     - 280.3
-     - 227.8
-     - kunzum_stm-16, sign-off
+     - 385.5
+     - 286.8
+     - 233.9
+     - kunzum_stm-20, sign-off
    * - clk_apb
      - clk_apb registers
-     - 118.2
-     - 89.2
-     - 74.4
-     - kunzum_stm-16, sign-off
+     - 119.6
+     - 90.2
+     - 75.2
+     - kunzum_stm-20, sign-off
    * - clk_clus{k}
      - clk_clus registers of ``u_port{k}``
-     - 189.2 to 206.2 (earliest to latest)
+     - 188.6 to 213.2 (earliest to latest)
      - not read
-     - 113.8 to 128.0 (earliest to latest)
-     - kunzum_stm-16, ``make clock-tree``
+     - 113.1 to 128.5 (earliest to latest)
+     - kunzum_stm-20, ``make clock-tree``
    * - scan_clk
      - registers of the top, shift mode
-     - 689.2
-     - 526.2
-     - 437.3
-     - kunzum_stm-16, sign-off
+     - 654.9
+     - 505.9
+     - 424.0
+     - kunzum_stm-20, sign-off
 
 The sign-off means leave out the partitions and the SRAMs, whose clock pins
 are macro pins at the top. The flat runs read both netlists with their
 sign-off parasitics and find the partitions' registers. The clk_clus figures
-are the partition pin's arrival (51.7 to 52.9 ps slow, 32.1 to 32.9 ps fast)
+are the partition pin's late arrival (51.7 to 53.0 ps slow, 32.0 to 33.0 ps fast)
 plus the registers' insertion behind it in the table below; the mean lies
 between the two ends.
 
-.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-16, ``make clock-tree``)
+.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-20, ``make clock-tree``)
    :header-rows: 1
 
    * - Clock
@@ -358,34 +349,34 @@ between the two ends.
      - Fast skew
      - Limit, insertion and skew
    * - clk_fab
-     - 394.9 to 478.6
-     - 83.7
-     - 243.8 to 315.6
-     - 71.8
+     - 397.7 to 491.1
+     - 93.3
+     - 249.5 to 329.6
+     - 80.0
      - 595 and 100
    * - clk_atb, from ``clk_fab``
-     - 374.4 to 392.5
-     - 18.0
-     - 221.2 to 234.8
-     - 13.6
+     - 381.5 to 401.4
+     - 19.8
+     - 227.3 to 244.5
+     - 17.2
      - 420 and 80
    * - clk_clus, from the partition pin
-     - 136.7 to 153.3
-     - 16.5
-     - 81.7 to 95.1
-     - 13.3
+     - 136.9 to 160.2
+     - 23.3
+     - 81.1 to 95.5
+     - 14.4
      - 350 and 80
    * - clk_apb
-     - 115.8 to 129.7
-     - 14.0
-     - 71.9 to 79.0
-     - 7.1
+     - 116.6 to 132.7
+     - 16.1
+     - 72.0 to 80.8
+     - 8.8
      - 350 and 80
 
-At the slow corner clk_fab reaches the registers of the top at 394.9 to
-478.6 ps and those of the partitions at 409.5 to 453.1 ps. The earliest top
+At the slow corner clk_fab reaches the registers of the top at 397.7 to
+491.1 ps and those of the partitions at 423.5 to 480.9 ps. The earliest top
 register sits behind a configuration copy's clock gate
-(``u_apb_regs/g_copy[0].master_en[12]``), and the latest is the lockup latch
+(``u_apb_regs/g_copy[0].master_en[15]``), and the latest is the lockup latch
 ``scan_lockup_3_9``.
 
 Port budgets
@@ -444,14 +435,14 @@ loaded with 5 fF.
 The ATB outputs are checked for hold against ``atb_clk`` at the pin of the
 macro. Any delay that the chip adds to ``atb_clk`` on the way to the sink,
 beyond that of the data wires, comes out of their hold margin, which is
-+66.0 ps at the fast corner (run kunzum_stm-16).
++63.6 ps at the fast corner (run kunzum_stm-20).
 
 The AXI budgets count from the mean clk_clus arrival at the registers inside
 the partitions. The top's constraints add the partition view's insertion to
 them, since the top holds no clk_clus register of its own. Flat timing of
 both levels, which finds the partitions' registers, meets every AXI input
-with setup +71.9 ps at the slow corner and hold +18.6 ps at the fast corner
-(run kunzum_stm-16, ``make flat-sta``). The sign-off command's port-budget
+with setup +61.9 ps at the slow corner and hold +18.8 ps at the fast corner
+(run kunzum_stm-20, ``make flat-sta``). The sign-off command's port-budget
 check reads the AXI delays against the top's own clk_clus registers, of which
 there are none, and stays open on its ``tool:`` row.
 
@@ -519,7 +510,7 @@ the top into a partition, and adds no shift cycle. The chains run through the
 QN outputs of the flops, so the data is inverted along the way. Take the
 expected values from the routed netlist, as the shift simulation does.
 
-.. list-table:: Scan chains of the routed netlists of runs kunzum_stm-16 and stm_port-14 (``make top-scan-sim``)
+.. list-table:: Scan chains of the routed netlists of runs kunzum_stm-20 and stm_port-17 (``make top-scan-sim``)
    :header-rows: 1
 
    * - Chain
@@ -531,51 +522,51 @@ expected values from the routed netlist, as the shift simulation does.
    * - 0
      - 569
      - ``u_port0`` chain 0
-     - 2,337
+     - 2,341
      - 4
-     - 2,906
+     - 2,910
    * - 1
      - 569
      - ``u_port0`` chain 1
-     - 2,336
+     - 2,340
      - 3
-     - 2,905
+     - 2,909
    * - 2
      - 569
      - ``u_port1`` chain 0
-     - 2,337
+     - 2,341
      - 4
-     - 2,906
+     - 2,910
    * - 3
      - 569
      - ``u_port1`` chain 1
-     - 2,336
+     - 2,340
      - 4
-     - 2,905
+     - 2,909
    * - 4
      - 568
      - ``u_port2`` chain 0
-     - 2,337
+     - 2,341
      - 4
-     - 2,905
+     - 2,909
    * - 5
      - 569
      - ``u_port2`` chain 1
-     - 2,336
+     - 2,340
      - 3
-     - 2,905
+     - 2,909
    * - 6
      - 569
      - ``u_port3`` chain 0
-     - 2,337
+     - 2,341
      - 2
-     - 2,906
+     - 2,910
    * - 7
      - 569
      - ``u_port3`` chain 1
-     - 2,336
+     - 2,340
      - 1
-     - 2,905
+     - 2,909
 
 While the chains shift, the tester must do the following.
 
@@ -594,7 +585,7 @@ carries scan_clk in shift mode. In functional operation hold ``scan_mode`` and
 ``scan_en`` at 0.
 
 ``make top-scan-sim`` shifted every chain of the routed netlist of run
-kunzum_stm-16, with the partition's routed netlist of run stm_port-14 under
+kunzum_stm-20, with the partition's routed netlist of run stm_port-17 under
 each ``u_port{k}``, and passed all eight; the table gives its counts. Only
 shift is constrained. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0,
 has no constraints and was not timed, and no test patterns or fault coverage
@@ -610,10 +601,10 @@ Timing views
 The macro is timed in two modes at three corners. The slow, typical and
 fast corners use the SS, TT and FF libraries with one set of RC rules, so the
 extracted wire capacitance is the same at each (64.3 pF in run
-kunzum_stm-16). Cells and nets get 5% derates, early and late, and the SRAM
+kunzum_stm-20). Cells and nets get 5% derates, early and late, and the SRAM
 macros 10%.
 
-.. list-table:: Modes and worst slack (run kunzum_stm-16, sign-off)
+.. list-table:: Modes and worst slack (run kunzum_stm-20, sign-off)
    :header-rows: 1
 
    * - Mode
@@ -624,42 +615,41 @@ macros 10%.
    * - func
      - 0, 0
      - clk_fab, clk_atb, atb_clk, clk_clus0 to clk_clus3, clk_apb
-     - +16.7 ps (slow)
-     - +10.0 ps (fast)
+     - +13.6 ps (slow)
+     - +7.6 ps (fast)
    * - shift
      - 1, 1
      - scan_clk
-     - +1,349.8 ps (slow)
+     - +1,431.2 ps (slow)
      - +10.0 ps (fast)
 
 Every mode meets setup and hold at each of the three corners (the table gives
 the worst of them), and no pin exceeds the
-slew limit of 0.32 ns (worst 0.302 ns, slow). The top times the partitions
+slew limit of 0.32 ns (worst 0.283 ns, slow). The top times the partitions
 through their views.
 
 The partition was signed off on its own in the same modes and corners. No
-pin of it exceeds the slew limit of 0.32 ns (worst 0.253 ns, slow).
+pin of it exceeds the slew limit of 0.32 ns (worst 0.255 ns, slow).
 
-.. list-table:: Worst slack of ``stm_port`` (run stm_port-14, sign-off)
+.. list-table:: Worst slack of ``stm_port`` (run stm_port-17, sign-off)
    :header-rows: 1
 
    * - Mode
      - Worst setup
      - Worst hold
    * - func
-     - +3.8 ps (slow)
-     - +11.1 ps (fast)
+     - +2.1 ps (slow)
+     - +11.4 ps (fast)
    * - shift
-     - +3,436.1 ps (slow)
-     - +9.7 ps (fast)
+     - +4,590.0 ps (slow)
+     - +11.4 ps (fast)
 
 ``make handoff`` collects what the chip needs under ``build/handoff``, from
 the final databases and sign-off folders of the last build, and writes a
 manifest into each level's folder that names every file with its size and
 checksum, the command, the commit and the sign-off run it belongs to. The
-hand-off of release 1.0 was written on the release build at commit bcc70a2,
-and its manifests name runs stm_port-14 and kunzum_stm-16, which that build
-repeated.
+hand-off described here was written on the build of runs stm_port-17 and
+kunzum_stm-20, and its manifests name those runs.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -698,9 +688,9 @@ direction, and compares the setup and hold arcs of the AXI, ATB, APB, trigger
 and timestamp inputs and the clock-to-output arcs of the ATB outputs and
 ``trig_out`` with the block's own timing of the same paths from its netlist
 and SPEF, at the slow and fast corners, within 2% of the period of each
-arc's clock (18.75 ps on clk_fab). On the hand-off of release 1.0 it
-passed at both corners: 1,276 arcs each, the largest difference 0.2 ps (at
-``trig_out[1]``), and every pin matched.
+arc's clock (18.75 ps on clk_fab). On the hand-off of runs stm_port-17 and
+kunzum_stm-20 it passed at both corners: 1,276 arcs each, the largest
+difference 0.2 ps (at ``trig_out[0]``), and every pin matched.
 
 Three kinds of figure are estimates. Every path that touches
 fakeregfile_128x64 is one, because the only Liberty view of the SRAM is
@@ -713,10 +703,10 @@ each corner, so chip-level hold on the ATB outputs at the fast corner reads
 them late by the spread between the bits' earliest and latest paths.
 
 Flat timing of both netlists with their sign-off parasitics shows what the
-views leave out. In run kunzum_stm-16 it meets every mode and corner:
-functional setup +9.4 ps at the slow corner (on a path inside each
-partition), functional hold +9.2 ps at the fast corner, and shift hold
-+10.0 ps (``make flat-sta``).
+views leave out. In run kunzum_stm-20 it meets every mode and corner:
+functional setup +7.8 ps at the slow corner (on a path inside ``u_port2``),
+functional hold +7.6 ps at the fast corner, and shift hold +10.0 ps (``make
+flat-sta``).
 
 What the chip provides
 ----------------------
@@ -742,19 +732,19 @@ What the chip provides
 Open items
 ----------
 
-- The top is not signed off. The verdict of run kunzum_stm-16 and of the
-  release build is OPEN: every
-  check passes but the sign-off command's port-budget check of the
+- The top is not signed off. The verdict of run kunzum_stm-20 is OPEN:
+  every check passes but the sign-off command's port-budget check of the
   constraints, which reads the AXI delays against clk_clus registers at the
   top, where there are none, as Port budgets describes. Flat timing stands in
   for that reference. The partition is signed off (SIGNOFF PASS, run
-  stm_port-14).
+  stm_port-17).
 - The partition's views are written with the pins' slews measured at the top
   in runs kunzum_stm-12 and stm_port-12. In run kunzum_stm-16 the AXI inputs
-  reach the partition at a median of 12 ps (slow) and 6 ps (fast), where the
-  views assume 36 and 17 ps. Written at the measured slews, the views' arcs
-  move by up to 9.4 ps (slow) and 4.0 ps (fast). Flat timing meets the AXI
-  paths (Port budgets).
+  reached the partition at a median of 12 ps (slow) and 6 ps (fast), where
+  the views assume 36 and 17 ps, and views written at the measured slews
+  moved their arcs by up to 9.4 ps (slow) and 4.0 ps (fast). This was not
+  measured again on runs stm_port-17 and kunzum_stm-20. Flat timing meets
+  the AXI paths (Port budgets).
 - A mirrored placement of the macro and chip routing over it have not been
   checked (Outline and pins).
 - The merged GDS of the hand-off has not been run through the DRC deck as a

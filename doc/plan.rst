@@ -94,13 +94,13 @@ for each of the 64 cores, and each master gets 16 of its partition's 256 FIFO
 words.
 
 The first synthesis of the full RTL (run stm_port-1) gave 17,016 cells for the
-partition, and the frozen RTL gives 18,705 (run stm_port-14). About 190 flops
+partition, and the current RTL gives 18,872 (run stm_port-17). About 190 flops
 and their logic (the open word, channel, timestamp and state) belong to each
 master, roughly 800 cells. With 20 masters the partition would come to about
 22,000 cells, nearest the 24,000 of the estimate, but the four masters added
 to each partition would have no core to serve, since a cluster has 16 cores.
 ``MASTERS`` therefore stays at 16, and the partition is smaller than the
-estimate. The top's own logic synthesizes to 22,295 cells (run kunzum_stm-16),
+estimate. The top's own logic synthesizes to 22,295 cells (run kunzum_stm-20),
 above its estimate of 16,000, mostly in the stream packer, the four FIFO
 controls and the configuration copies.
 
@@ -112,8 +112,8 @@ controls and the configuration copies.
      - Shape
    * - ``stm_port``
      - 24,000 cells, 3,900 um2 after scan and repair
-     - 116 x 58 um at 58% (6,700 um2); routed in run stm_port-14 as
-       114.48 x 56.16 um at 57.2%
+     - 116 x 58 um at 58% (6,700 um2); routed in run stm_port-17 as
+       115.344 x 56.160 um at 57.1%
    * - ``kunzum_stm`` own logic
      - 16,000 cells, 2,900 um2
      -
@@ -128,8 +128,8 @@ controls and the configuration copies.
      -
    * - Die
      - 4 x 6,700 + 14,200 + 1,160 = 42,200 um2
-     - 168 x 252 um, about 2:3; placed in run kunzum_stm-16 as
-       167.616 x 252.720 um
+     - 168 x 252 um, about 2:3; placed in run kunzum_stm-20 as
+       168.912 x 252.720 um
 
 The four partitions stacked along the west edge take 232 um of the 252 um
 height of the estimate. The remaining 20 um are top rows at the north and
@@ -144,32 +144,32 @@ The specification gives the top two goals: a die area of 41,000 to
 partitions must hold the SRAMs and the top's cells at 52%, with the
 synthesized cell area grown by 1.37 times to routing, the growth of an early
 routed top (run kunzum_stm-7, whose final area is not in the runs table). Run
-kunzum_stm-16 grew 3,006 to 3,809 um2 with taps (1.27 times), so its top
-region came to 51.1% rather than 52%. The width then follows from that area at an aspect
+kunzum_stm-20 came to 3,817 um2 of cells and 157 um2 of taps, and its top
+region to 50.8% rather than 52%. The width then follows from that area at an aspect
 of 0.665, the middle of the goal, and is widened where the west strip, a
 partition, a 10 um logic column and a row of SRAMs with its pin channel
 need more. It is rounded to whole sites and kept 1 um clear of the last M5
 strap at the east edge, and the height follows from the area.
 
-.. list-table:: Die outline (run kunzum_stm-13)
+.. list-table:: Die outline (run kunzum_stm-20)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Width
-     - 167.616 um
+     - 168.912 um
    * - Height
      - 252.720 um
    * - die_area_um2
-     - 42,360
+     - 42,687
    * - Width over height
-     - 0.663
+     - 0.668
    * - Core
      - the die less one 0.27 um row at the north and south edges
    * - Partitions
-     - four of 114.48 x 56.16 um, 25,717 um2
+     - four of 115.344 x 56.160 um, 25,911 um2
    * - Top region (die less partitions)
-     - 16,643 um2, 51.6% with the grown cells
+     - 16,777 um2
 
 The outline before it, 179.712 x 235.440 um (0.763, run kunzum_stm-12), came from
 a row of each partition's four upright SRAMs, which set the width. The SRAMs
@@ -553,8 +553,8 @@ entries (run stm_port-9), and the port budgets, which count from the mean
 arrival, lost that much. The stage reports each clock's arrival by branch.
 After routing, the free clk_fab branch and the gated word branches lay up to
 58 ps apart with extracted wires (run stm_port-10). The tree stage of run
-stm_port-14 left them 31 ps apart on its own estimate (branch means of 270.5
-to 301.8 ps), which is still open.
+stm_port-17 left them 32 ps apart on its own estimate (branch means of 277.2
+to 309.0 ps), which is still open.
 
 The top's trees are built by ``flow/kunzum_stm/cts.tcl``. The SRAMs, the
 partitions and the divider are taken off the clk_fab root before the tree
@@ -585,13 +585,14 @@ IR drop
 The static IR-drop limit of 3% of the supply is shared between the levels,
 because their drops add. The partition takes 0.5% and the top 2.5%, a split
 set after runs stm_port-12 and kunzum_stm-12 had measured 0.21% and 3.52%.
-The reworked top grid of run kunzum_stm-16 drops 0.95%, and the partition
-0.21% (run stm_port-14).
+The reworked top grid dropped 0.95% in run kunzum_stm-16 and drops 1.97% in
+run kunzum_stm-20, at the SRAM clock buffers between the SRAM columns, and
+the partition 0.18% (run stm_port-17).
 
 The flow's own drop estimate takes the specification's 2 mW for each SRAM
 macro and 7.2 mW for each partition. The sign-off command's power analysis
 also reads the SRAMs' Liberty view, and in it the 16 SRAMs and four
-partitions come to 154.9 mW of macro power in run kunzum_stm-16, about 7.9 mW
+partitions come to 155.6 mW of macro power in run kunzum_stm-20, about 7.9 mW
 an SRAM.
 
 Verification
