@@ -678,7 +678,7 @@ inside the macro. Their checks apply at the clk_fab edges on which clk_atb
 rises. The three SPEF files are one extraction, as the kit has one set of RC
 rules. The constraints are written with the budgets' reference pins
 resolved, so they read without the sign-off command's ``sdc.tcl``. In the
-merged GDS, 164 cells that the partition shares with the top (via cells
+merged GDS, 167 cells that the partition shares with the top (via cells
 first) keep duplicates of their own shapes from the top's GDS, as the
 manifest notes.
 
