@@ -326,7 +326,8 @@ shows the result.
      - The read side stays in reset until it has seen the clk_clus link
        reset released and the retimed one low and then high, and the FIFO
        reads as empty while it waits (the plan, Resets).
-     - ``+test=reset_slow_cluster``
+     - the ``reset_slow_cluster`` part of ``+test=reset_align``, and the
+       sign-off of runs stm_port-17 and kunzum_stm-20
    * - I16
      - The fabric reset cleared the AXI readies combinationally between
        clk_clus edges, so a master that samples them later than the port's
@@ -337,4 +338,6 @@ shows the result.
        reset from ``u_link_clus_retime``, which changes on clk_clus edges
        only. The fabric reset's timing exceptions end at the synchronizers'
        own pins.
-     - ``+test=reset_readies`` and the AXI output edge check in every run
+     - the ``reset_readies`` part of ``+test=reset_align``, the AXI output
+       edge check in every run, and the sign-off of runs stm_port-17 and
+       kunzum_stm-20 (crossings and timing on the narrowed exceptions)

@@ -114,8 +114,11 @@ The worst VSS points all lie at x = 152.3 um, in the short rows of the
 ``clkbuf_sram_9`` and ``clkbuf_sram_5``). The worst VDD point is
 ``clkbuf_sram_14`` (158.8, 250.6 um, 6.44 mV). The drop is inside the top's
 share (2.5%), and the sum of both levels (2.15%, ``make ir-measure``) inside
-3%. Why these rows drop twice as much as the worst point of run
-kunzum_stm-16 was not looked into.
+3%. Each of these buffers is a BUFx16f_ASAP7_75t_SL that drives the two
+clock pins of one SRAM and is placed at those pins. The outline is 1.296 um
+wider than in run kunzum_stm-16, which moves the SRAM columns against the
+top's 5.4 um strap pitch, but whether that is why these rows drop twice as
+much as the worst point of run kunzum_stm-16 was not checked.
 
 Project checks
 --------------
