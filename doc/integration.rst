@@ -742,9 +742,9 @@ Open items
   in runs kunzum_stm-12 and stm_port-12. In run kunzum_stm-16 the AXI inputs
   reached the partition at a median of 12 ps (slow) and 6 ps (fast), where
   the views assume 36 and 17 ps, and views written at the measured slews
-  moved their arcs by up to 9.4 ps (slow) and 4.0 ps (fast). This was not
-  measured again on runs stm_port-17 and kunzum_stm-20. Flat timing meets
-  the AXI paths (Port budgets).
+  moved their arcs by up to 9.4 ps (slow) and 4.0 ps (fast). In run
+  kunzum_stm-20 the medians are again 12.0 ps (slow) and 6.3 ps (fast).
+  Flat timing meets the AXI paths (Port budgets).
 - A mirrored placement of the macro and chip routing over it have not been
   checked (Outline and pins).
 - The merged GDS of the hand-off has not been run through the DRC deck as a
