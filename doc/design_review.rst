@@ -154,7 +154,8 @@ Second review
        configuration is loaded and are discarded without a marker.
      - medium
      - No partition takes a write out of its crossing FIFO until the image is
-       loaded, so early writes wait and then hold the AXI port.
+       loaded, so writes that a port takes once its readies have risen
+       again wait and then hold the AXI port.
      - ``+test=reset_alone``
    * - S6
      - A trigger register clocked at the 420 ps arrival target has 19 ps for

@@ -244,8 +244,8 @@ while the two are packed in turn, which delays the writes behind it by that
 cycle. Nothing else stalls the partition. The slave can take the address of the next burst while the data of the current
 one flows, and it holds up to four responses for ``bready``. ``wvalid`` may
 come before ``awvalid``. Both ``awready`` and ``wready`` may fall in any cycle,
-and are low while the port's cluster reset is asserted and during a fabric
-reset (see `Resets`_).
+and are low while the port's cluster reset is asserted and while the port
+holds a fabric reset (see `Resets`_).
 
 A beat enters the port's 8-entry crossing FIFO on the clk_clus edge of its W
 handshake. It leaves the FIFO on the third clk_fab rising edge after that
@@ -609,8 +609,9 @@ A reset of one domain alone does the following to traffic in flight:
   high phase, and restarts after the reset. ``atb_valid`` and ``atb_afready``
   are low from the time ``atb_clk`` stops until the clk_atb logic has been
   cleared. After the reset the clk_fab side loads the register image before it
-  takes any write out of a crossing FIFO, so early writes wait in the FIFO and
-  then hold the AXI port, and none is lost. It also takes nothing out of a
+  takes any write out of a crossing FIFO, so writes that the port takes after
+  its readies have risen again wait in the FIFO and then hold the AXI port,
+  and none of them is lost. It also takes nothing out of a
   port's crossing FIFO until that port's clk_clus{k} side has been through the
   reset, so with clk_clus{k} stopped that port's FIFO reads as empty on the
   clk_fab side, also to a flush, until the clock runs again.
@@ -626,4 +627,5 @@ A reset of one domain alone does the following to traffic in flight:
   ``apb_rst_n`` falls may never take effect.
 
 An access in the first cycle after a reset ends is handled as usual, if need
-be with wait states.
+be with wait states. At an AXI port a fabric reset ends on the port's fifth
+clk_clus{k} edge after the reset leaves it.
