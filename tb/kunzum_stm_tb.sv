@@ -2910,41 +2910,42 @@ module kunzum_stm_tb;
     drain_and_check(first, "scan_capture");
   endtask
 
-  // Main
+  // Run each test in a process of its own. Verilator inlines every task into the process that calls
+  // it, and with all tests in one process the bench's C++ took about 20 minutes to compile.
   initial begin : main
     deadline_ns = 400000.0;
     start_run();
     case (test)
-      "directed": test_directed();
-      "latency": test_latency();
-      "workload": test_workload();
-      "overflow": test_overflow();
-      "flush": test_flush();
-      "trigger": test_trigger();
-      "apb": test_apb();
+      "directed": fork test_directed(); join
+      "latency": fork test_latency(); join
+      "workload": fork test_workload(); join
+      "overflow": fork test_overflow(); join
+      "flush": fork test_flush(); join
+      "trigger": fork test_trigger(); join
+      "apb": fork test_apb(); join
       "reset_alone": begin
-        test_reset_alone();
-        test_reset_first_access();
-        test_reset_marker();
+        fork test_reset_alone(); join
+        fork test_reset_first_access(); join
+        fork test_reset_marker(); join
       end
       "reset_min": begin
-        test_reset_min();
-        test_reset_together();
-        test_reset_apb_image();
-        test_reset_clus_loading();
-        test_reset_burst_sweep();
+        fork test_reset_min(); join
+        fork test_reset_together(); join
+        fork test_reset_apb_image(); join
+        fork test_reset_clus_loading(); join
+        fork test_reset_burst_sweep(); join
       end
       "reset_align": begin
-        test_reset_align();
-        test_reset_atb_sweep();
-        test_reset_flush_sweep();
-        test_reset_slow_cluster();
-        test_reset_readies();
+        fork test_reset_align(); join
+        fork test_reset_atb_sweep(); join
+        fork test_reset_flush_sweep(); join
+        fork test_reset_slow_cluster(); join
+        fork test_reset_readies(); join
       end
-      "reset_slow_cluster": test_reset_slow_cluster();
-      "reset_readies": test_reset_readies();
-      "random": test_random();
-      "scan_capture": test_scan_capture();
+      "reset_slow_cluster": fork test_reset_slow_cluster(); join
+      "reset_readies": fork test_reset_readies(); join
+      "random": fork test_random(); join
+      "scan_capture": fork test_scan_capture(); join
       default: fail("bench", $sformatf("unknown test %s", test));
     endcase
     finish_run();
