@@ -35,6 +35,29 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # straps feed those rails from one end only, 3.8 um away, and the clock tree's root buffers stand there.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$partitions_east + 1.5}] \
   -number_of_straps 1
+# Add one M5 pair over each end of the rows in the SRAM pin channel, where the SRAM clock buffers
+# stand. The regular straps follow the die's west edge and the SRAM columns its east edge, so at this
+# outline the channel's west VSS strap fell 0.07 um outside the rows, and the buffers there were fed
+# along 4.5 um of M1 and M2 rail (run kunzum_stm-20).
+set channel_west 1e9
+set channel_east 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set west [expr {double([$box xMin]) / $dbu}]
+  set east [expr {double([$box xMax]) / $dbu}]
+  if {$west > $east_column - 1.5 * $sram_width - 10.0 && $east < $east_column - $sram_width / 2.0} {
+    set channel_west [expr {min($channel_west, $west)}]
+    set channel_east [expr {max($channel_east, $east)}]
+  }
+}
+if {$channel_east <= $channel_west} {
+  error "no rows found in the SRAM pin channel"
+}
+puts [format "pdn: SRAM pin channel rows from %.3f to %.3f um" $channel_west $channel_east]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$channel_west + 0.5}] \
+  -number_of_straps 1
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$channel_east - 0.5}] \
+  -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0

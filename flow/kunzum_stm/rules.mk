@@ -124,10 +124,14 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 # Timing ECO on the routed database: slew, shift hold, then functional setup and hold, written back
 # under the router's name for the final stage
+# Every net is routed again from its guide, as in the partition. Routing only the changed nets stopped
+# once on DRT-1231 and then kept 569 violations beside the partitions' east pins (run kunzum_stm-21).
+# The stage fails when the router leaves any violation.
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.md5 flow/common/eco.tcl flow/common/eco_extract.tcl \
   flow/common/clock_gates.tcl constraints/kunzum_stm.func.sdc constraints/kunzum_stm.shift.sdc constraints/stm_port_insertion.tcl
 TOP_ECO_VARS = ECO_FUNC_SDC=$(abspath constraints/kunzum_stm.func.sdc) \
-  ECO_SHIFT_SDC=$(abspath constraints/kunzum_stm.shift.sdc) ECO_FLOW_SWITCH=TOP_FLOW ECO_DIVIDED_CLOCKS="clk_atb atb_clk" ECO_SHIFT_AGAIN=1
+  ECO_SHIFT_SDC=$(abspath constraints/kunzum_stm.shift.sdc) ECO_FLOW_SWITCH=TOP_FLOW ECO_DIVIDED_CLOCKS="clk_atb atb_clk" ECO_SHIFT_AGAIN=1 \
+  ECO_ROUTE_ALL=1
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/kunzum_stm/base
 $(TOP_STAMPS)/eco.md5: $(TOP_RESULTS)/5_route.odb top-force
 	$(call top-stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_VARS))
@@ -135,6 +139,10 @@ $(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco.md5
 	$(call top-run,../common/eco_extract.tcl,$(TOP_OBJECTS)/5_4_route_plain.spef)
 	$(call top-run,../common/eco.tcl,$@,$(TOP_ECO_VARS))
 	grep "kunzum_stm eco: \(before\|after\)" $(TOP_WORK)/logs/asap7/kunzum_stm/base/5_5_eco.log
+	@violations=$$(grep -c "violation type" $(TOP_WORK)/reports/asap7/kunzum_stm/base/5_5_eco_drc.rpt); \
+	if [ "$$violations" != 0 ]; then \
+	  echo "top-eco: the router left $$violations violations (5_5_eco_drc.rpt)" >&2; rm -f $@; exit 1; \
+	fi; echo "top-eco: the router left no violation"
 	cp $@ $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_route_plain.sdc $(TOP_RESULTS)/5_route.sdc
 top-eco: $(TOP_RESULTS)/5_5_eco.odb
