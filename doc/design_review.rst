@@ -342,3 +342,21 @@ shows the result.
      - the ``reset_readies`` part of ``+test=reset_align``, the AXI output
        edge check in every run, and the sign-off of runs stm_port-17 and
        kunzum_stm-20 (crossings and timing on the narrowed exceptions)
+   * - I17
+     - The top's static VSS drop doubled to 1.97%, at the SRAM clock buffers
+       in the SRAM pin channel. At the wider outline the channel's west VSS
+       strap ended short of the channel's rows and had no via to their
+       rails.
+     - medium
+     - The grid adds one M5 pair over each end of the channel's rows, found
+       from the placed rows, so that the straps follow the SRAM columns and
+       not the die's west edge.
+     - run kunzum_stm-21 (0.96% on VSS at sign-off)
+   * - I18
+     - The top's ECO, routing only the changed nets, stopped on DRT-1231 and
+       then kept 569 router violations beside the partitions' pins, and the
+       stage wrote its database all the same.
+     - high
+     - The top's ECO routes every net again from its guide, as the
+       partition's does, and fails when the router leaves any violation.
+     - run kunzum_stm-21 (0 violations after the ECO, routing check passed)

@@ -10,10 +10,10 @@ reset on traffic in flight are given in the *Kunzum-STM interface* document
 them.
 
 The outline, the placements, the pins and the scan chains are those of the
-routed top of run kunzum_stm-20, on its 2:3 outline, which contains the
+routed top of run kunzum_stm-21, on its 2:3 outline, which contains the
 partition database of run stm_port-17, both on the RTL of commit bc24f09.
 The power, drop, timing and insertion of the top come from the sign-off
-report of run kunzum_stm-20, and the insertion through both levels and flat
+report of run kunzum_stm-21, and the insertion through both levels and flat
 timing from ``make clock-tree`` and ``make flat-sta`` on the same run. The
 partition is signed off (SIGNOFF PASS, run stm_port-17), and its own figures
 come from that run. The top's sign-off verdict is OPEN: every check passes
@@ -25,7 +25,7 @@ two runs.
 Outline and pins
 ----------------
 
-.. list-table:: Macro outline (run kunzum_stm-20)
+.. list-table:: Macro outline (run kunzum_stm-21)
    :header-rows: 1
 
    * - Quantity
@@ -47,7 +47,7 @@ column along the west edge behind a strip of top rows 5.184 um wide, with
 SRAMs stand against the east edge in a north and a south cluster of three
 rows each, and the ATB and trigger pins lie between the two clusters.
 
-.. list-table:: Placements, lower left to upper right (run kunzum_stm-20)
+.. list-table:: Placements, lower left to upper right (run kunzum_stm-21)
    :header-rows: 1
 
    * - Instances
@@ -94,7 +94,7 @@ Each signal pin is a 0.024 x 0.24 um shape at the die edge, on M4 at the west
 and east edges and on M5 at the north and south edges. Positions are pin
 centres measured from the lower left corner of the macro.
 
-.. list-table:: Signal pins (run kunzum_stm-20)
+.. list-table:: Signal pins (run kunzum_stm-21)
    :header-rows: 1
 
    * - Edge
@@ -160,7 +160,7 @@ The supply pins are the M9 straps of the power grid. Each strap is 1.6 um
 wide and runs from y = 0.261 to 252.459 um, and the straps of each net repeat
 every 10.8 um.
 
-.. list-table:: Supply pins (run kunzum_stm-20)
+.. list-table:: Supply pins (run kunzum_stm-21)
    :header-rows: 1
 
    * - Net
@@ -199,13 +199,13 @@ of these figures.
      - stm_port-17
    * - ``kunzum_stm`` grid
      - 2.5%
-     - 1.97% on VSS (13.8 mV), 0.92% on VDD (6.44 mV), both at SRAM clock
-       buffers in the channel between the SRAM columns at the north edge
-     - kunzum_stm-20
+     - 0.96% on VSS (6.72 mV), 0.87% on VDD (6.10 mV), both at SRAM clock
+       buffers on the west side of the SRAM pair
+     - kunzum_stm-21
    * - Both levels
      - 3%
-     - 2.15%
-     - kunzum_stm-20 and stm_port-17, ``make ir-measure``
+     - 1.14%
+     - kunzum_stm-21 and stm_port-17, ``make ir-measure``
 
 .. list-table:: Power on the workload (bench ``+test=workload``, functional mode, typical corner)
    :header-rows: 1
@@ -214,20 +214,20 @@ of these figures.
      - Power
      - Run
    * - Whole macro
-     - 168.9 mW
-     - kunzum_stm-20
+     - 169.0 mW
+     - kunzum_stm-21
    * - Clock network, registers and logic of the top
-     - 5.6, 4.5 and 3.2 mW
-     - kunzum_stm-20
+     - 5.7, 4.5 and 3.2 mW
+     - kunzum_stm-21
    * - Four partitions
      - 29.6 mW (7.404 mW each, of which 0.07 mW leakage)
      - stm_port-17
    * - 16 SRAM macros
      - 126.0 mW (155.6 mW for all macros, less the four partitions)
-     - kunzum_stm-20
+     - kunzum_stm-21
    * - Leakage of the whole macro
      - 2.2 mW
-     - kunzum_stm-20
+     - kunzum_stm-21
 
 The workload runs for 14,742 ns. Activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAM's power rests on its
@@ -303,43 +303,43 @@ AXI ports the registers are inside the partitions.
      - Run
    * - clk_fab
      - clk_fab registers of the top
-     - 429.5
-     - 330.0
-     - 278.9
-     - kunzum_stm-20, sign-off
+     - 413.3
+     - 316.5
+     - 266.8
+     - kunzum_stm-21, sign-off
    * - clk_atb, from ``clk_fab``
      - clk_atb registers
-     - 385.5
-     - 286.8
-     - 233.9
-     - kunzum_stm-20, sign-off
+     - 373.0
+     - 276.1
+     - 224.3
+     - kunzum_stm-21, sign-off
    * - clk_apb
      - clk_apb registers
-     - 119.6
-     - 90.2
-     - 75.2
-     - kunzum_stm-20, sign-off
+     - 125.3
+     - 94.1
+     - 78.0
+     - kunzum_stm-21, sign-off
    * - clk_clus{k}
      - clk_clus registers of ``u_port{k}``
-     - 188.6 to 213.2 (earliest to latest)
+     - 188.8 to 213.4 (earliest to latest)
      - not read
-     - 113.1 to 128.5 (earliest to latest)
-     - kunzum_stm-20, ``make clock-tree``
+     - 113.3 to 128.5 (earliest to latest)
+     - kunzum_stm-21, ``make clock-tree``
    * - scan_clk
      - registers of the top, shift mode
-     - 654.9
-     - 505.9
-     - 424.0
-     - kunzum_stm-20, sign-off
+     - 721.2
+     - 543.1
+     - 447.3
+     - kunzum_stm-21, sign-off
 
 The sign-off means leave out the partitions and the SRAMs, whose clock pins
 are macro pins at the top. The flat runs read both netlists with their
 sign-off parasitics and find the partitions' registers. The clk_clus figures
-are the partition pin's late arrival (51.7 to 53.0 ps slow, 32.0 to 33.0 ps fast)
+are the partition pin's late arrival (51.9 to 53.2 ps slow, 32.2 to 33.0 ps fast)
 plus the registers' insertion behind it in the table below; the mean lies
 between the two ends.
 
-.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-20, ``make clock-tree``)
+.. list-table:: Insertion and skew through both levels, flat with sign-off parasitics (ps, run kunzum_stm-21, ``make clock-tree``)
    :header-rows: 1
 
    * - Clock
@@ -349,16 +349,16 @@ between the two ends.
      - Fast skew
      - Limit, insertion and skew
    * - clk_fab
-     - 397.7 to 491.1
-     - 93.3
-     - 249.5 to 329.6
-     - 80.0
+     - 390.2 to 476.8
+     - 86.7
+     - 243.5 to 323.2
+     - 79.7
      - 595 and 100
    * - clk_atb, from ``clk_fab``
-     - 381.5 to 401.4
-     - 19.8
-     - 227.3 to 244.5
-     - 17.2
+     - 369.7 to 385.0
+     - 15.3
+     - 219.0 to 232.4
+     - 13.3
      - 420 and 80
    * - clk_clus, from the partition pin
      - 136.9 to 160.2
@@ -367,17 +367,16 @@ between the two ends.
      - 14.4
      - 350 and 80
    * - clk_apb
-     - 116.6 to 132.7
-     - 16.1
-     - 72.0 to 80.8
-     - 8.8
+     - 123.3 to 139.0
+     - 15.7
+     - 76.3 to 84.3
+     - 8.1
      - 350 and 80
 
-At the slow corner clk_fab reaches the registers of the top at 397.7 to
-491.1 ps and those of the partitions at 423.5 to 480.9 ps. The earliest top
-register sits behind a configuration copy's clock gate
-(``u_apb_regs/g_copy[0].master_en[15]``), and the latest is the lockup latch
-``scan_lockup_3_9``.
+At the slow corner clk_fab reaches the registers of the top at 390.2 to
+476.8 ps and those of the partitions at 406.3 to 467.8 ps. The earliest top
+register is ``u_fifo_ctrl2/count[51]``, and the latest is the lockup latch
+``scan_lockup_0_0``.
 
 Port budgets
 ------------
@@ -435,14 +434,14 @@ loaded with 5 fF.
 The ATB outputs are checked for hold against ``atb_clk`` at the pin of the
 macro. Any delay that the chip adds to ``atb_clk`` on the way to the sink,
 beyond that of the data wires, comes out of their hold margin, which is
-+63.6 ps at the fast corner (run kunzum_stm-20).
++64.9 ps at the fast corner (run kunzum_stm-21, ``make flat-sta``).
 
 The AXI budgets count from the mean clk_clus arrival at the registers inside
 the partitions. The top's constraints add the partition view's insertion to
 them, since the top holds no clk_clus register of its own. Flat timing of
 both levels, which finds the partitions' registers, meets every AXI input
 with setup +61.9 ps at the slow corner and hold +18.8 ps at the fast corner
-(run kunzum_stm-20, ``make flat-sta``). The sign-off command's port-budget
+(run kunzum_stm-21, ``make flat-sta``). The sign-off command's port-budget
 check reads the AXI delays against the top's own clk_clus registers, of which
 there are none, and stays open on its ``tool:`` row.
 
@@ -510,7 +509,7 @@ the top into a partition, and adds no shift cycle. The chains run through the
 QN outputs of the flops, so the data is inverted along the way. Take the
 expected values from the routed netlist, as the shift simulation does.
 
-.. list-table:: Scan chains of the routed netlists of runs kunzum_stm-20 and stm_port-17 (``make top-scan-sim``)
+.. list-table:: Scan chains of the routed netlists of runs kunzum_stm-21 and stm_port-17 (``make top-scan-sim``)
    :header-rows: 1
 
    * - Chain
@@ -585,7 +584,7 @@ carries scan_clk in shift mode. In functional operation hold ``scan_mode`` and
 ``scan_en`` at 0.
 
 ``make top-scan-sim`` shifted every chain of the routed netlist of run
-kunzum_stm-20, with the partition's routed netlist of run stm_port-17 under
+kunzum_stm-21, with the partition's routed netlist of run stm_port-17 under
 each ``u_port{k}``, and passed all eight; the table gives its counts. Only
 shift is constrained. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0,
 has no constraints and was not timed, and no test patterns or fault coverage
@@ -600,11 +599,11 @@ Timing views
 
 The macro is timed in two modes at three corners. The slow, typical and
 fast corners use the SS, TT and FF libraries with one set of RC rules, so the
-extracted wire capacitance is the same at each (64.3 pF in run
-kunzum_stm-20). Cells and nets get 5% derates, early and late, and the SRAM
+extracted wire capacitance is the same at each (62.8 pF in run
+kunzum_stm-21). Cells and nets get 5% derates, early and late, and the SRAM
 macros 10%.
 
-.. list-table:: Modes and worst slack (run kunzum_stm-20, sign-off)
+.. list-table:: Modes and worst slack (run kunzum_stm-21, sign-off)
    :header-rows: 1
 
    * - Mode
@@ -615,17 +614,17 @@ macros 10%.
    * - func
      - 0, 0
      - clk_fab, clk_atb, atb_clk, clk_clus0 to clk_clus3, clk_apb
-     - +13.6 ps (slow)
-     - +7.6 ps (fast)
+     - +7.9 ps (slow)
+     - +9.4 ps (fast)
    * - shift
      - 1, 1
      - scan_clk
-     - +1,431.2 ps (slow)
-     - +10.0 ps (fast)
+     - +1,368.7 ps (slow)
+     - +9.7 ps (fast)
 
 Every mode meets setup and hold at each of the three corners (the table gives
 the worst of them), and no pin exceeds the
-slew limit of 0.32 ns (worst 0.283 ns, slow). The top times the partitions
+slew limit of 0.32 ns (worst 0.296 ns, slow). The top times the partitions
 through their views.
 
 The partition was signed off on its own in the same modes and corners. No
@@ -649,7 +648,7 @@ the final databases and sign-off folders of the last build, and writes a
 manifest into each level's folder that names every file with its size and
 checksum, the command, the commit and the sign-off run it belongs to. The
 hand-off described here was written on the build of runs stm_port-17 and
-kunzum_stm-20, and its manifests name those runs.
+kunzum_stm-21, and its manifests name those runs.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -689,8 +688,8 @@ and timestamp inputs and the clock-to-output arcs of the ATB outputs and
 ``trig_out`` with the block's own timing of the same paths from its netlist
 and SPEF, at the slow and fast corners, within 2% of the period of each
 arc's clock (18.75 ps on clk_fab). On the hand-off of runs stm_port-17 and
-kunzum_stm-20 it passed at both corners: 1,276 arcs each, the largest
-difference 0.2 ps (at ``trig_out[0]``), and every pin matched.
+kunzum_stm-21 it passed at both corners: 1,276 arcs each, the largest
+difference 0.2 ps (at ``trig_out[1]``), and every pin matched.
 
 Three kinds of figure are estimates. Every path that touches
 fakeregfile_128x64 is one, because the only Liberty view of the SRAM is
@@ -703,9 +702,9 @@ each corner, so chip-level hold on the ATB outputs at the fast corner reads
 them late by the spread between the bits' earliest and latest paths.
 
 Flat timing of both netlists with their sign-off parasitics shows what the
-views leave out. In run kunzum_stm-20 it meets every mode and corner:
-functional setup +7.8 ps at the slow corner (on a path inside ``u_port2``),
-functional hold +7.6 ps at the fast corner, and shift hold +10.0 ps (``make
+views leave out. In run kunzum_stm-21 it meets every mode and corner:
+functional setup +7.8 ps at the slow corner (on a path inside ``u_port1``),
+functional hold +8.1 ps at the fast corner, and shift hold +9.7 ps (``make
 flat-sta``).
 
 What the chip provides
@@ -732,7 +731,7 @@ What the chip provides
 Open items
 ----------
 
-- The top is not signed off. The verdict of run kunzum_stm-20 is OPEN:
+- The top is not signed off. The verdict of run kunzum_stm-21 is OPEN:
   every check passes but the sign-off command's port-budget check of the
   constraints, which reads the AXI delays against clk_clus registers at the
   top, where there are none, as Port budgets describes. Flat timing stands in
@@ -743,7 +742,8 @@ Open items
   reached the partition at a median of 12 ps (slow) and 6 ps (fast), where
   the views assume 36 and 17 ps, and views written at the measured slews
   moved their arcs by up to 9.4 ps (slow) and 4.0 ps (fast). In run
-  kunzum_stm-20 the medians are again 12.0 ps (slow) and 6.3 ps (fast).
+  kunzum_stm-20 the medians were again 12.0 ps (slow) and 6.3 ps (fast),
+  and they were not measured on run kunzum_stm-21.
   Flat timing meets the AXI paths (Port budgets).
 - A mirrored placement of the macro and chip routing over it have not been
   checked (Outline and pins).

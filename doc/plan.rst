@@ -100,7 +100,7 @@ master, roughly 800 cells. With 20 masters the partition would come to about
 22,000 cells, nearest the 24,000 of the estimate, but the four masters added
 to each partition would have no core to serve, since a cluster has 16 cores.
 ``MASTERS`` therefore stays at 16, and the partition is smaller than the
-estimate. The top's own logic synthesizes to 22,295 cells (run kunzum_stm-20),
+estimate. The top's own logic synthesizes to 22,295 cells (run kunzum_stm-21),
 above its estimate of 16,000, mostly in the stream packer, the four FIFO
 controls and the configuration copies.
 
@@ -128,7 +128,7 @@ controls and the configuration copies.
      -
    * - Die
      - 4 x 6,700 + 14,200 + 1,160 = 42,200 um2
-     - 168 x 252 um, about 2:3; placed in run kunzum_stm-20 as
+     - 168 x 252 um, about 2:3; placed in run kunzum_stm-21 as
        168.912 x 252.720 um
 
 The four partitions stacked along the west edge take 232 um of the 252 um
@@ -144,14 +144,14 @@ The specification gives the top two goals: a die area of 41,000 to
 partitions must hold the SRAMs and the top's cells at 52%, with the
 synthesized cell area grown by 1.37 times to routing, the growth of an early
 routed top (run kunzum_stm-7, whose final area is not in the runs table). Run
-kunzum_stm-20 came to 3,817 um2 of cells and 157 um2 of taps, and its top
-region to 50.8% rather than 52%. The width then follows from that area at an aspect
+kunzum_stm-21 came to 3,797 um2 of cells and 157 um2 of taps, and its top
+region to 50.6% rather than 52%. The width then follows from that area at an aspect
 of 0.665, the middle of the goal, and is widened where the west strip, a
 partition, a 10 um logic column and a row of SRAMs with its pin channel
 need more. It is rounded to whole sites and kept 1 um clear of the last M5
 strap at the east edge, and the height follows from the area.
 
-.. list-table:: Die outline (run kunzum_stm-20)
+.. list-table:: Die outline (run kunzum_stm-21)
    :header-rows: 1
 
    * - Quantity
@@ -585,14 +585,19 @@ IR drop
 The static IR-drop limit of 3% of the supply is shared between the levels,
 because their drops add. The partition takes 0.5% and the top 2.5%, a split
 set after runs stm_port-12 and kunzum_stm-12 had measured 0.21% and 3.52%.
-The reworked top grid dropped 0.95% in run kunzum_stm-16 and drops 1.97% in
-run kunzum_stm-20, at the SRAM clock buffers between the SRAM columns, and
-the partition 0.18% (run stm_port-17).
+The reworked top grid dropped 0.95% in run kunzum_stm-16 and 1.97% in run
+kunzum_stm-20. The regular M5 straps stand at a 5.4 um pitch from the die's west
+edge, while the SRAM columns are placed from its east edge, so at the wider
+outline of run kunzum_stm-20 the VSS strap of the SRAM pin channel missed
+the channel's rows, and the SRAM clock buffers there were fed along 4.5 um
+of rail. The grid therefore adds one M5 pair over each end of the channel's
+rows, found from the placed rows. The top drops 0.96% with it (run
+kunzum_stm-21), and the partition 0.18% (run stm_port-17).
 
 The flow's own drop estimate takes the specification's 2 mW for each SRAM
 macro and 7.2 mW for each partition. The sign-off command's power analysis
 also reads the SRAMs' Liberty view, and in it the 16 SRAMs and four
-partitions come to 155.6 mW of macro power in run kunzum_stm-20, about 7.9 mW
+partitions come to 155.6 mW of macro power in run kunzum_stm-21, about 7.9 mW
 an SRAM.
 
 Verification

@@ -324,6 +324,16 @@ placed standard cells and taps, with the core utilization in parentheses.
      - 0
      - 0
      - 3,817 (50.8%)
+   * - `kunzum_stm-21 <kunzum_stm-21.rst>`_
+     - GDS with supply straps in the SRAM pin channel, from the floorplan of
+       kunzum_stm-20, SIGNOFF OPEN (sdc on its tool row, every other check
+       passed)
+     - 0.008
+     - 0.000
+     - 0.009 (shift 0.010)
+     - 0
+     - 0 (569 at the first ECO's last router pass)
+     - 3,797 (50.6%)
    * - `release-1.0 <release-1.0.rst>`_
      - GDS of both levels from a fresh clone of commit bcc70a2; partition
        SIGNOFF PASS, top SIGNOFF OPEN (sdc on a tool row), as runs

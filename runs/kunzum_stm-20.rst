@@ -118,7 +118,9 @@ share (2.5%), and the sum of both levels (2.15%, ``make ir-measure``) inside
 clock pins of one SRAM and is placed at those pins. The outline is 1.296 um
 wider than in run kunzum_stm-16, which moves the SRAM columns against the
 top's 5.4 um strap pitch, but whether that is why these rows drop twice as
-much as the worst point of run kunzum_stm-16 was not checked.
+much as the worst point of run kunzum_stm-16 was not checked here. Run
+kunzum_stm-21 found that the channel's west VSS strap ends short of the
+channel's rows at this outline, and added straps there.
 
 Project checks
 --------------
