@@ -50,8 +50,8 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # CI runs the two levels' function checks side by side on eleven cores. Both
 # levels run the whole top's bench, so the partition's mutants take as long as
-# the top's: at five and three cores they took 918 s and 1,171 s (CI of commit
-# bcc70a2).
+# the top's: at six and five cores they took 589 s and 531 s (CI of commit
+# 6b0c170).
 CI_TOP_CORES ?= 6
 CI_PORT_CORES ?= 5
 # The flow targets beside them run the partition and the top's synthesis on four
